@@ -1,0 +1,530 @@
+Lieksa-RRM interface specification
+==================================
+
+Lieksa-RRM takes 1 KiB codewords from the LDPC hard-decoder cluster, holds the
+passing ones, has the failing ones reread through the channel sequencers, and
+releases every codeword to the host DMA strictly in sequence order. This note
+gives what is seen at the ports and registers, with enough detail to verify the
+block from its pins. The internal pipeline is described in the design plan.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Description
+   * - ``clk``
+     - Core clock, 1.0 GHz in mode ``func``, 100 MHz in mode ``shift``.
+   * - ``rst_n``
+     - Core reset, active low, synchronous to ``clk``.
+   * - ``ring_clk``
+     - Register ring clock, 100 MHz, asynchronous to ``clk``.
+   * - ``ring_rst_n``
+     - Ring reset, active low, synchronous to ``ring_clk``.
+
+Every functional port except the ring belongs to ``clk``. All ports are
+sampled and driven on the rising edge. A reset acts on the first edge that
+samples it low.
+
+Core reset. While ``rst_n`` is low, ``in_ready``, ``rel_tvalid``,
+``cred_valid`` and ``chn_issue_valid`` are low from the first edge that samples
+``rst_n`` low. A core reset loses every codeword held or in flight, returns
+the sequence window to head 0, clears the counters and restores the default
+register values. ``in_ready`` is high in the first cycle after the edge that
+samples ``rst_n`` high. The command splitter, the decoder cluster and the
+channel sequencers must discard all work from before the reset, including
+rereads in flight, before ``rst_n`` is released, and sequence numbers restart
+at 0. The block does not drain or filter old work, because an old sequence
+number can fall inside the new window.
+
+Ring reset. ``ring_rst_n`` resets the ring node and the core half of the
+register handshake. Codeword traffic is not affected. A frame on the ring at
+the time is lost, and the ring master must send it again. ``ring_out_valid`` is
+low while ``ring_rst_n`` is low.
+
+Scan. ``scan_en`` is low in mode ``func``. ``scan_in`` and ``scan_out`` are 16
+chains; ``scan_out`` is driven low until scan insertion.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Port
+     - Dir
+     - Width
+     - Description
+   * - west
+     - ``in_valid``
+     - in
+     - 1
+     - Beat valid.
+   * - west
+     - ``in_ready``
+     - out
+     - 1
+     - Beat ready. A register.
+   * - west
+     - ``in_data``
+     - in
+     - 512
+     - Beat data. Byte k of the beat is ``in_data[8k+7:8k]``.
+   * - west
+     - ``in_last``
+     - in
+     - 1
+     - Last beat of a codeword, expected on beat 15.
+   * - west
+     - ``in_seq``
+     - in
+     - 16
+     - Sequence number.
+   * - west
+     - ``in_die``
+     - in
+     - 6
+     - Target die of the read.
+   * - west
+     - ``in_pass``
+     - in
+     - 1
+     - Decoder status, 1 when the codeword decoded.
+   * - west
+     - ``in_tag``
+     - in
+     - 16
+     - Command tag.
+   * - west
+     - ``in_offset``
+     - in
+     - 8
+     - Codeword offset within the command.
+   * - east
+     - ``rel_tvalid``
+     - out
+     - 1
+     - AXI4-Stream valid.
+   * - east
+     - ``rel_tready``
+     - in
+     - 1
+     - AXI4-Stream ready. The only input that is not registered at its pin.
+   * - east
+     - ``rel_tdata``
+     - out
+     - 512
+     - Beat data, in intake byte order.
+   * - east
+     - ``rel_tlast``
+     - out
+     - 1
+     - Beat 15 of a codeword.
+   * - east
+     - ``rel_tuser``
+     - out
+     - 47
+     - Codeword sideband, fields below.
+   * - east
+     - ``cred_valid``
+     - out
+     - 1
+     - One sequence credit returned.
+   * - east
+     - ``cred_seq``
+     - out
+     - 16
+     - Sequence number of the credit.
+   * - north
+     - ``chn_die_ready``
+     - in
+     - 64
+     - Per die, the sequencer's retry command slot is empty.
+   * - north
+     - ``chn_issue_valid``
+     - out
+     - 1
+     - Retry issue valid. Always accepted.
+   * - north
+     - ``chn_issue_die``
+     - out
+     - 6
+     - Die of the retry.
+   * - north
+     - ``chn_issue_seq``
+     - out
+     - 16
+     - Sequence number of the codeword.
+   * - north
+     - ``chn_issue_tag``
+     - out
+     - 16
+     - Command tag from the codeword's arrival.
+   * - north
+     - ``chn_issue_offset``
+     - out
+     - 8
+     - Offset from the codeword's arrival.
+   * - north
+     - ``chn_issue_vref``
+     - out
+     - 8
+     - Read-voltage offset from the retry policy table.
+   * - north
+     - ``chn_issue_mode``
+     - out
+     - 2
+     - 0 hard reread, 1 2-bit soft read, 2 3-bit soft read.
+   * - south
+     - ``ring_in_valid``, ``ring_in_data``
+     - in
+     - 1, 8
+     - Register ring symbols in, on ``ring_clk``.
+   * - south
+     - ``ring_out_valid``, ``ring_out_data``
+     - out
+     - 1, 8
+     - Register ring symbols out, on ``ring_clk``. Registers.
+   * - south
+     - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, 16, 16
+     - Scan shift enable and chains.
+
+Every functional input is registered at its pin, and every functional output
+is a register, except ``rel_tready``.
+
+Intake
+------
+
+A codeword is 16 beats. A beat transfers on a rising edge where ``in_valid``
+and ``in_ready`` are both high. The sideband fields (``in_seq``, ``in_die``,
+``in_pass``, ``in_tag``, ``in_offset``) are sampled on the first beat of each
+codeword and ignored on the others. Beats of one codeword may have gaps
+between them but never interleave with another codeword.
+
+``in_ready`` is high whenever the core is out of reset. Intake never stalls
+on the retry queue, the holding buffer or the slot table.
+
+The beat counter defines codeword boundaries: the sixteenth beat after a first
+beat ends the codeword. ``in_last`` on any other beat, or missing on beat 15,
+counts one protocol error and changes nothing else.
+
+Window and acceptance. Let ``head`` be the sequence number of the next
+codeword to be released (0 after a core reset) and ``d = (in_seq - head) mod
+65536``. Each sequence number in the window owns the ring entry and holding
+slot ``in_seq[5:0]``. A codeword is accepted when ``d < 64`` and its entry
+expects it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Entry state
+     - Meaning
+     - Arrival
+   * - empty
+     - nothing seen yet
+     - accepted as the first read
+   * - arriving
+     - a passing codeword is being written
+     - dropped
+   * - held
+     - a passing codeword waits for release
+     - dropped
+   * - retry wait
+     - failed, waiting for a retry entry or for issue
+     - dropped
+   * - retry out
+     - reread issued, not yet returned
+     - accepted as the reread
+   * - dead
+     - to be released as zeros
+     - dropped
+
+A dropped codeword is consumed at full rate, written nowhere, and counted. An
+accepted codeword with ``in_pass`` = 1 goes to arriving, then held once its
+beat 15 is written. An accepted codeword with ``in_pass`` = 0 fails: if its
+step count equals the step limit it goes to dead with ``uncorrectable`` set,
+and otherwise its step count is incremented and it goes to retry wait. The
+step count of a first arrival starts at 0.
+
+The first beat of every accepted arrival, passing or failing, records
+``in_tag``, ``in_offset`` and ``in_die`` for the codeword. A reread keeps the
+die of the first arrival.
+
+Retry queue and sequencer port
+------------------------------
+
+Failing codewords in retry wait enter a retry queue of ``RETRY_DEPTH`` entries
+(32), oldest sequence number first, as entries free. A full queue never stops
+intake: the codeword waits in its ring entry until an entry frees, so the
+queue cannot deadlock against rereads that the decoder cluster is holding.
+
+Each cycle the block picks the oldest queue entry whose die has
+``chn_die_ready`` high and is not held off, frees the entry, and drives one
+issue on the north port with the policy table's ``vref`` and ``mode`` for the
+codeword's step count n (entry n - 1 of the table, so the first reread uses
+entry 0). The entry goes to retry out. The block issues at most one command
+per cycle.
+
+Sequencer contract. ``chn_die_ready[d]`` high means that the sequencer's
+one-command retry slot for die d is empty. An issue is captured whenever
+``chn_issue_valid`` is high; there is no ready. After capturing an issue for
+die d, the sequencer holds it, drives ``chn_die_ready[d]`` low from the next
+cycle, runs the retry when the die is free, and raises ``chn_die_ready[d]``
+again only when the slot is empty. The sequencer's ordinary reads do not
+change ``chn_die_ready``, so an issue that reaches the pins after the die has
+started other work is still kept.
+
+Hold-off. After issuing to die d, the block issues nothing more to die d
+until its registered ``chn_die_ready[d]`` has been seen low, and then high
+again. A die therefore receives at most one issue per rise of its ready bit.
+The sequencer returns the reread, as a normal codeword with the same
+``in_seq``, through the decoder cluster to the intake port.
+
+Purge. A queue entry whose codeword has been released (hole timeout) is never
+issued.
+
+Release
+-------
+
+Codewords leave in sequence order on an AXI4-Stream interface. A beat
+transfers on a rising edge where ``rel_tvalid`` and ``rel_tready`` are high.
+Once ``rel_tvalid`` is high, it and the beat stay unchanged until accepted.
+Every codeword leaves as exactly 16 beats, with ``rel_tlast`` on beat 15.
+``rel_tvalid`` may fall between beats of one codeword when the beats are not
+yet available.
+
+The head entry is released when it is held, arriving (the release may start
+once its first beat is written, and never overtakes the intake) or dead. A dead
+codeword leaves as 16 beats of zero data.
+
+.. list-table:: ``rel_tuser`` fields
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Valid on
+     - Description
+   * - 15:0
+     - seq
+     - every beat
+     - Sequence number.
+   * - 31:16
+     - tag
+     - every beat
+     - ``in_tag`` of the latest accepted arrival, 0 if none arrived.
+   * - 39:32
+     - offset
+     - every beat
+     - ``in_offset`` of the latest accepted arrival, 0 if none arrived.
+   * - 43:40
+     - step
+     - every beat
+     - Rereads requested for this codeword.
+   * - 44
+     - uncorrectable
+     - every beat
+     - Failed with the step limit reached. Data is zero.
+   * - 45
+     - timeout
+     - every beat
+     - Released by the hole timer. Data is zero.
+   * - 46
+     - crc_error
+     - tlast beat only
+     - The CRC recomputed on the way out differs from the one computed at
+       intake. 0 on other beats and on dead codewords.
+
+The DMA must take ``crc_error`` from the accepted tlast beat before it
+completes the codeword. It identifies the command of a timed-out codeword by
+its sequence number, because a codeword that never arrived has no tag.
+
+The CRC is CRC-32 as used by IEEE 802.3 (reflected, polynomial 0x04C11DB7,
+initial value and final XOR 0xFFFFFFFF) over the 1024 bytes of the codeword in
+intake byte order. It is not visible at the ports; only the comparison is.
+
+Credits. One credit is returned for each codeword released: ``cred_valid`` is
+high for one cycle, with ``cred_seq``, in the cycle after its tlast beat is
+accepted.
+
+Hole timer. The timer counts cycles while the head entry is in retry wait or
+retry out, or is empty while at least one younger entry of the window is
+occupied. It clears when the head advances or the condition ends. When it
+reaches the hole timeout, the head becomes dead with ``timeout`` set. A reread
+that returns after that is outside the window and is dropped.
+
+Release latency. With a codeword at the head, every older codeword gone and
+``rel_tready`` high, its first beat leaves no more than 8 cycles after its
+last beat is accepted on intake, when no bank is written by another codeword
+at the same time.
+
+Register ring
+-------------
+
+The ring carries 8-bit symbols. Frames are 7 consecutive symbols with
+``ring_in_valid`` high. Symbols that do not belong to a frame for this node
+leave on ``ring_out_valid``/``ring_out_data`` one ``ring_clk`` cycle later,
+unchanged.
+
+.. list-table:: Frame
+   :header-rows: 1
+
+   * - Symbol
+     - Request
+     - Response
+   * - 0
+     - destination node, ``0x21`` for this block
+     - ``0x00`` (the ring master)
+   * - 1
+     - bit 7 = 0, bit 6 = write, bits 5:0 = 0
+     - bit 7 = 1, bit 6 = write, bits 1:0 = status
+   * - 2
+     - register address
+     - register address
+   * - 3 to 6
+     - write data, least significant byte first
+     - read data, or the write data echoed
+
+A frame whose symbol 0 is ``0x21`` is taken off the ring (not forwarded) and
+executed in the core domain through a request/acknowledge handshake. When it
+completes, the node sends the response frame. Status 0 is done, 1 means the
+core was in reset and nothing was executed (read data 0), 2 means an unmapped
+address or a write to a read-only register (nothing written). The ring master
+keeps one frame on the ring at a time: it sends the next frame only after the
+response to the previous one has returned. Symbols that arrive while the node
+is sending its response are dropped.
+
+A core reset never corrupts a response: the core half of the handshake is
+reset by the ring reset, and answers status 1 while ``rst_n`` is low.
+
+Register map
+------------
+
+Registers are 32 bits. Bits not listed read as 0 and ignore writes. Every
+register resets with ``rst_n``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Description
+   * - 0x00
+     - ID
+     - RO
+     - 0x52524D01
+     - Block identifier and version.
+   * - 0x01
+     - STEP_LIMIT
+     - RW
+     - 8
+     - Bits 3:0. Rereads allowed before a codeword is uncorrectable; 0
+       allows none.
+   * - 0x02
+     - HOLE_TIMEOUT
+     - RW
+     - 200000
+     - Bits 23:0. Hole timer limit in ``clk`` cycles. 0 is treated as 1.
+   * - 0x03
+     - ERROR_INJECT
+     - RW
+     - 0
+     - Bit 0 arms a single bit flip, bits 4:1 select the beat and bits 13:5
+       the bit. The flip is applied to the next passing codeword written to
+       the holding buffer, after its CRC is computed; bit 0 then clears.
+   * - 0x04
+     - HEAD
+     - RO
+     - 0
+     - Bits 15:0, the head sequence number.
+   * - 0x10 to 0x1F
+     - POLICY0 to POLICY15
+     - RW
+     - see below
+     - Bits 7:0 vref, bits 9:8 mode, for reread n + 1 at address 0x10 + n.
+   * - 0x20
+     - ARRIVALS
+     - RO
+     - 0
+     - Codewords accepted, first reads and rereads.
+   * - 0x21
+     - FAILS
+     - RO
+     - 0
+     - Accepted codewords with ``in_pass`` = 0.
+   * - 0x22
+     - ISSUES
+     - RO
+     - 0
+     - Retry issues sent.
+   * - 0x23
+     - RELEASES
+     - RO
+     - 0
+     - Codewords released (tlast accepted).
+   * - 0x24
+     - UNCORRECTABLE
+     - RO
+     - 0
+     - Codewords released with ``uncorrectable``.
+   * - 0x25
+     - TIMEOUTS
+     - RO
+     - 0
+     - Codewords released with ``timeout``.
+   * - 0x26
+     - CRC_ERRORS
+     - RO
+     - 0
+     - Codewords released with ``crc_error``.
+   * - 0x27
+     - DROPS
+     - RO
+     - 0
+     - Arrivals dropped (outside the window or not expected).
+   * - 0x28
+     - PROTOCOL_ERRORS
+     - RO
+     - 0
+     - Misplaced or missing ``in_last``.
+
+Counters saturate at 0xFFFFFFFF and are not cleared by a read. The default
+policy entry n has vref ``8 * (n + 1)``, and mode 0 for n below 4, mode 1 for n
+of 4 and 5, and mode 2 above.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Resource
+     - Requests
+     - Outcome
+   * - holding bank
+     - intake write and release read of the same bank in one cycle
+     - the write goes first, the read slips one cycle
+   * - descriptor memory
+     - enqueue and issue in one cycle
+     - the enqueue goes first, the pick waits one cycle
+   * - slot table
+     - intake write and a release or enqueue read of one slot
+     - the write goes first; a read after it returns the new value
+   * - ring entry
+     - arrival and hole timeout for the head in one cycle
+     - the timeout wins; the arrival is dropped
+   * - ring entry
+     - release of the head and a new arrival for the same slot
+     - the arrival is outside the window until the head has advanced
+   * - register
+     - ring write and a core reset in one cycle
+     - the reset wins; the response says status 1
+   * - counter
+     - increment and ring read in one cycle
+     - the read returns the value before the increment
