@@ -24,8 +24,8 @@ Clocks and resets
    * - ``ring_rst_n``
      - Ring reset, active low, synchronous to ``ring_clk``.
 
-Every functional port except the ring belongs to ``clk``. All ports are
-sampled and driven on the rising edge. A reset acts on the first edge that
+All four are on the south edge. Every functional port except the ring
+belongs to ``clk``. All ports are sampled and driven on the rising edge. A reset acts on the first edge that
 samples it low.
 
 Core reset. While ``rst_n`` is low, ``in_ready``, ``rel_tvalid``,
@@ -252,8 +252,8 @@ and otherwise its step count is incremented and it goes to retry wait. The
 step count of a first arrival starts at 0.
 
 The first beat of every accepted arrival, passing or failing, records
-``in_tag``, ``in_offset`` and ``in_die`` for the codeword. A reread keeps the
-die of the first arrival.
+``in_tag`` and ``in_offset`` for the codeword. ``in_die`` is recorded on the
+first read only, and a reread keeps that die.
 
 Retry queue and sequencer port
 ------------------------------
@@ -298,9 +298,15 @@ Every codeword leaves as exactly 16 beats, with ``rel_tlast`` on beat 15.
 ``rel_tvalid`` may fall between beats of one codeword when the beats are not
 yet available.
 
-The head entry is released when it is held, arriving (the release may start
-once its first beat is written, and never overtakes the intake) or dead. A dead
-codeword leaves as 16 beats of zero data.
+The head entry is released when it is held, arriving or dead. The release of
+an arriving head starts once its first beat is written, and never overtakes
+the intake. A dead codeword leaves as 16 beats of zero data.
+
+Throughput. With every codeword passing, ``in_valid`` and ``rel_tready`` held
+high, at least 990 beats per 1000 cycles are accepted on intake and at least
+990 leave on the release port. A release read that meets a write on its bank
+slips one cycle, which costs at most one beat per change of phase between the
+two streams.
 
 .. list-table:: ``rel_tuser`` fields
    :header-rows: 1
@@ -360,7 +366,8 @@ that returns after that is outside the window and is dropped.
 Release latency. With a codeword at the head, every older codeword gone and
 ``rel_tready`` high, its first beat leaves no more than 8 cycles after its
 last beat is accepted on intake, when no bank is written by another codeword
-at the same time.
+at the same time. The figure is the signed difference of the two cycles, and
+it is negative when the release starts before the last beat has arrived.
 
 Register ring
 -------------
@@ -448,6 +455,7 @@ register resets with ``rst_n``.
      - RW
      - see below
      - Bits 7:0 vref, bits 9:8 mode, for reread n + 1 at address 0x10 + n.
+       POLICY15 is storage only, since at most 15 rereads are allowed.
    * - 0x20
      - ARRIVALS
      - RO

@@ -1,0 +1,487 @@
+Lieksa-RRM design plan
+======================
+
+Lieksa-RRM is the read-retry and ordered-release manager of the 16-channel SSD
+controller. It sits between the LDPC hard-decoder cluster and the host DMA.
+Every 1 KiB codeword enters on the west edge as 16 beats of 512 bits. Passing
+codewords wait in a 64 KiB holding buffer, failing ones are reread through the
+channel sequencers on the north edge, and every codeword leaves on the east
+edge in sequence order. The block is one flat level, ``lieksa_rrm``, in ASAP7
+at 1.0 GHz, with about 47,000 instances and eleven SRAMs.
+
+The ports and registers are fixed in the Lieksa-RRM interface specification.
+This plan covers the structure behind them, the floorplan and the clocking.
+Figures marked *(estimate)* are derived here before synthesis. Measured
+figures come only from runs.
+
+Data flow
+---------
+
+- Intake registers each beat at the west pins. On the first beat of a codeword
+  it looks up the ring entry of the sequence number and decides whether the
+  codeword is accepted and whether it passed.
+- A passing codeword is written beat by beat into its holding slot. Its CRC-32,
+  tag and offset go to the slot table.
+- A failing codeword is not written. Its tag and offset still go to the slot
+  table, its ring entry goes to retry wait, and it enters the retry queue when
+  a queue entry frees.
+- The retry scheduler picks the oldest queue entry whose die is ready and sends
+  a reread or a soft read to the channel sequencers. The result returns through
+  the decoder cluster as an ordinary codeword with the same sequence number.
+- The releaser follows the head of the reorder ring. It reads the head codeword
+  from the holding buffer, rechecks its CRC, sends it on the AXI4-Stream port
+  and returns a sequence credit to the command splitter.
+- The register ring node runs on its own clock and gives access to the retry
+  policy, the timeouts and the counters.
+
+Rates and sizes
+---------------
+
+One beat moves in and one out every cycle. With 16 beats to a codeword, one
+codeword crosses each port every 16 cycles, and each port carries
+64 B x 1 GHz = 64 GB/s. The 16 ONFI channels at 3.6 GT/s deliver
+16 x 3.6 GB/s = 57.6 GB/s of first reads. Intake is 64 / 57.6 = 1.11 times
+the channel rate, which leaves about 11% for reread returns.
+
+- Holding buffer. 64 slots x 16 beats x 64 B = 64 KiB in four banks of 256
+  lines of 512 bits. At full rate each bank sees one write and one read every
+  four cycles, and a single-port SRAM is busy half the time.
+- Sequence numbers are 16 bits and are checked in full. At one codeword every
+  16 cycles they wrap after 65,536 x 16 cycles, about 1.05 ms.
+- The credit window of 64 sequence numbers spans 64 x 16 = 1,024 cycles of
+  full-rate traffic. A reread that takes longer closes the window and intake
+  idles. This costs throughput, never correctness.
+- The retry queue has ``RETRY_DEPTH`` entries, 32 by default. We allow 24 to
+  32, because the descriptor SRAM has 32 words and the one-cycle pick has no
+  slack left for 48 (Lieksa-RRM design review, row R1).
+- When a fraction f of first reads fail and their rereads pass, intake carries
+  1 + f codewords for each one released. With f = 0.25 and intake at full
+  rate, release runs at 1 / 1.25 = 80%.
+
+Units
+-----
+
+========================  ============================================  =====================
+Unit                      Job                                           Storage
+========================  ============================================  =====================
+``rrm_intake``            Port registers, beat counter, first-beat      flops
+                          sideband, ring lookup, pass and fail split,
+                          protocol checks
+``rrm_crc32``             CRC-32 over one beat per cycle, at intake     flops
+                          and in the releaser
+``rrm_holding_buffer``    Four banks, write and read registers,         8 x 256x256 SRAM
+                          two-level read mux
+``rrm_slot_table``        CRC, tag and offset of each slot (56 bits)    2 x 64x28 SRAM
+``rrm_retry_scheduler``   Age-ordered queue, enqueue from retry wait,   32x46 SRAM for
+                          die-ready registers, one-cycle pick, die      descriptors, valid,
+                          hold-off, policy lookup, issue registers      age and same-die
+                                                                        matrices in flops
+``rrm_reorder_ring``      64 entries by ``seq[5:0]`` with state, step   flops
+                          and die, head pointer, hole timer
+``rrm_releaser``          Head read, CRC recheck, output buffer,        flops
+                          output and skid registers, ``rel_tuser``,
+                          credits
+``rrm_regs``              Register map, counters, error injection,      flops
+                          core half of the ring handshake
+``rrm_ring_node``         Frame parse and forward on ``ring_clk``,      flops
+                          ring half of the handshake
+========================  ============================================  =====================
+
+SRAMs, clock gates and synchronizers sit behind the wrappers
+``rrm_sram_256x256``, ``rrm_sram_64x28``, ``rrm_sram_32x46``,
+``rrm_clock_gate`` and ``rrm_sync``. The kit ships no simulation model for
+``fakeram7_64x28``, and the testbench carries one of its own.
+
+Holding slots and bank mapping
+------------------------------
+
+The command splitter keeps at most 64 sequence numbers outstanding. The ring
+entry and the holding slot of a codeword are therefore both ``seq[5:0]``, and
+no free list is needed. Beats are striped across the banks:
+
+- beat ``b`` of slot ``s`` is in bank ``b[1:0]`` at line ``{s, b[3:2]}``
+- a bank holds 64 slots x 4 beats = 256 lines, the depth of one SRAM
+- the lower 256 bits of a beat are in one SRAM of the pair, the upper 256 bits
+  in the other
+
+A full-rate stream visits banks 0, 1, 2, 3, 0 and so on, for writes and reads
+alike. When a write and a read meet on one bank, the write goes first and the
+read slips one cycle. From then on the read stream runs one bank behind the
+write stream and both rotate in step. Two continuous streams meet only once.
+
+=====  ============  ==============
+Cycle  Write bank    Read bank
+=====  ============  ==============
+t      0             0, slips
+t+1    1             0
+t+2    2             1
+t+3    3             2
+=====  ============  ==============
+
+A slip costs one read cycle. The throughput goal of 990 beats per 1,000 cycles
+on each port leaves room for 10 slips per 1,000 cycles, and a slip happens only
+when a stream restarts after a gap.
+
+Pipeline
+--------
+
+Cycle 0 is the cycle in which beat 0 of a codeword is on the west pins with
+``in_valid`` and ``in_ready`` high. Edge n ends cycle n.
+
+=======  ====  ===============================================================
+Stage    Edge  Registered
+=======  ====  ===============================================================
+I0       0     Port register, beat and sideband
+I1       1     Beat counter, CRC data term, lookup request at the ring
+I2       2     Lookup result with the beat (accept, pass, drop), ring entry
+               updated
+write    3     Bank write register in the bank's channel
+SRAM     4     Beat written
+=======  ====  ===============================================================
+
+The reorder ring sits in the middle of the north strip. The lookup takes two
+cycles, one leg to the ring and one back. A single-cycle lookup from the west
+region to a ring in the east and back is about 560 um, about 1.0 ns at RVT
+(design review, row R12). The ring updates the entry at edge 2 to arriving,
+retry wait or dead, and a second arrival for the same slot comes at least 16
+cycles later.
+
+The intake CRC takes each beat from the I0 register. Its 512-bit data term is
+registered and its 32-bit state term closes in one cycle, which makes the CRC
+valid two cycles after the last beat leaves I0. For beat 15 accepted in cycle
+15 this is cycle 18, when the slot table write of CRC, tag and offset is
+presented. The slot table takes this write for every accepted arrival, and a
+failing one writes a CRC that is never used. ``ERROR_INJECT`` flips its bit on
+the write path to the holding buffer, after the CRC tap.
+
+Holding buffer
+~~~~~~~~~~~~~~
+
+Every bank has the same write latency and the same read latency (design
+review, row R7). Cycle t is the cycle in which the request is presented. A read
+may be presented from the cycle after the write of its beat.
+
+======  =======  ==============  ==========
+Bank    Channel  Write register  SRAM write
+======  =======  ==============  ==========
+0       A        edge t          edge t+1
+1       A        edge t          edge t+1
+2       B        edge t          edge t+1
+3       B        edge t          edge t+1
+======  =======  ==============  ==========
+
+=========================  ==============  ==============
+Read stage                 Banks 0 and 1   Banks 2 and 3
+=========================  ==============  ==============
+Request register           edge t, A       edge t, B
+SRAM read                  edge t+1        edge t+1
+Bank read register         edge t+2, A     edge t+2, B
+Channel 2:1 mux register   edge t+3, A     edge t+3, B
+Channel B stage register   edge t+4, B     edge t+4, B
+East 2:1 mux register      edge t+5        edge t+5
+Data valid                 cycle t+6       cycle t+6
+=========================  ==============  ==============
+
+Both channel B stage registers sit in channel B. The data of banks 0 and 1
+passes one of them on its way east and the data of banks 2 and 3 passes the
+other, and the east mux sees both streams at the same depth.
+
+Release and latency
+~~~~~~~~~~~~~~~~~~~
+
+The releaser starts the head codeword as soon as its first beat is written,
+and its reads stay behind the intake writes beat by beat. Every beat spends the
+two cycles of the CRC recheck before the output register. ``crc_error`` is then
+ready with the tlast beat, and no gap forms between codewords. The holding
+buffer cannot stall. The releaser therefore issues a read only when its output
+buffer has room for every beat already in flight. At full rate about ten beats
+are in flight *(estimate: 6 read, 2 recheck, the issue decision and the output
+register)*, and the output buffer holds that many.
+
+=============================================================  =====
+Event, head codeword, older ones gone, ``rel_tready`` high      Cycle
+=============================================================  =====
+Beat 0 accepted at the west pins                                0
+Write of beat 0 presented (ring entry arriving at edge 2)       3
+Releaser has registered the head state, read of beat 0          4
+Beat 0 read data valid                                          10
+Beat 0 on the east pins, after recheck and output register      13
+Beat 15 accepted at the west pins                               15
+Latest first beat allowed (last beat + 8)                       23
+=============================================================  =====
+
+The first beat leaves two cycles before the last beat arrives, inside the
+8-cycle limit. A releaser that waited for beat 15 to be written would send its
+first beat in cycle 29, 14 cycles after the last beat. The early start is
+required.
+
+Retry pick
+~~~~~~~~~~
+
+Cycle p is the cycle in which ``chn_die_ready`` is on the north pins.
+
+=====  ====================================================================
+Edge   Registered
+=====  ====================================================================
+p      Die-ready register at the pins
+p+1    One-hot grant. Each valid entry selects its die's ready bit (64:1 by
+       a 6-bit die held in flops), and the age matrix picks the oldest
+       eligible entry
+p+2    Descriptor SRAM address, entry valid cleared, per-die mask set
+p+3    Issue registers, with vref and mode from the policy entry of the
+       codeword's step
+=====  ====================================================================
+
+The issue is on the pins in cycle p+4, and the sequencer drops the die's ready
+bit from cycle p+5. In cycle p+2 the same-die matrix, written at enqueue and
+ANDed with the grant register, blocks every entry of the granted die, the
+granted one included. From cycle p+3 the per-die mask holds the die until its
+registered ready bit has been seen low and then high. Neither block is on the
+pick path itself.
+
+The pick path is about 800 ps at RVT at the slow corner *(estimate)* and gets
+LVT or SLVT cells. A cycle in which an enqueue write takes the descriptor SRAM
+port grants nothing. The queue is filled from ring entries in retry wait,
+oldest sequence number first. The enqueue reads the tag and offset from the
+slot table, and the die is kept in the ring entry.
+
+Port budgets
+------------
+
+Port budgets count from the mean clock arrival at the port registers.
+
+- ``in_*``, ``rel_*`` and ``cred_*`` have 450 ps outside the block, leaving
+  550 ps inside. Every one of them is registered at its pin except
+  ``rel_tready``.
+- ``chn_*`` has 650 ps outside, because the sequencers sit at the far channel
+  edge with no room for repeater flops. The 350 ps left inside must cover the
+  pin buffer, the flop and 30 ps of uncertainty. The north port flops are
+  placed within about 40 um of their pins.
+- ``rel_tready`` must enable the output and skid registers in the cycle it
+  arrives (design review, row R2). These are two registers of 512 data, 47
+  ``rel_tuser`` and one tlast bit, about 1,120 enables. A tree of fanout 6
+  reaches 6^4 = 1,296 loads in 4 levels, about 430 ps *(estimate)*, which
+  leaves about 120 ps of the 550 ps for setup and uncertainty.
+
+Floorplan
+---------
+
+The core is about 310 x 194 um (60,140 um2, aspect 1.60). The eight large
+SRAMs take 8 x 33.25 x 84 um = 22,344 um2 and the three small ones
+2 x 14.63 x 6 + 6.08 x 11.2 = 244 um2. The macros fill 37.6% of the core and
+drive the plan.
+
+- Utilization is standard cells (without fill and decap) plus macros over the
+  core, measured on the routed design. At 53% the core holds 31,874 um2, which
+  leaves 9,286 um2 for routed standard cells.
+- Scan flops, SRAM hold buffers, tap cells and repair add 30% or more to the
+  synthesized cell area (design review, row R10). We size the core for at most
+  about 7,100 um2 from synthesis *(estimate)*, an average of 0.15 um2 over
+  47,000 instances, and check it again at placement. If trial synthesis gives
+  more, the core grows in x.
+- A bank is a column of its two SRAMs stacked, 2 x 84 = 168 um, flush with
+  the south edge. With a 2 um halo this leaves a north strip of 24 um.
+- Channel A holds about 2,600 flops (two write registers, two bank read
+  registers, the mux register), about 940 um2 as scan flops, in about
+  31 x 168 um between halos *(estimate)*. Channel B adds the two channel B
+  stage registers, about 3,600 flops in all.
+
+==========  ============  ======================================================
+x (um)      Region        Contents
+==========  ============  ======================================================
+0 to 60     west          Intake port registers, CRC tree, intake control
+60 to 93    bank 0, MY    Pins face east
+93 to 128   channel A     Write and read registers and channel mux of banks
+                          0 and 1
+128 to 161  bank 1, R0    Pins face west
+161 to 194  bank 2, MY    Pins face east, abutting bank 1 back to back
+194 to 229  channel B     As channel A for banks 2 and 3, both channel B stage
+                          registers
+229 to 262  bank 3, R0    Pins face west
+262 to 310  east          East mux register, CRC recheck tree, output buffer,
+                          output and skid registers, credits
+0 to 310    north strip   Die-ready and issue registers under their pins, retry
+            (y 170-194)   scheduler and descriptor SRAM, reorder ring and slot
+                          table SRAMs near the middle
+==========  ============  ======================================================
+
+Banks 1 and 2 abut because a 3.75 um gap between them would hold no row after
+the halos (design review, row R11). The write bus runs east on M6 from the west
+region over bank 0 to channel A, and over banks 1 and 2 to channel B. The read
+bus runs from channel A over banks 1 and 2 to channel B, and over bank 3 to the
+east region.
+
+========  ==============================  ====  =====
+Edge      Ports                           Pins  Layer
+========  ==============================  ====  =====
+west      ``in_*``                        562   M4
+east      ``rel_*``, ``cred_*``           579   M4
+north     ``chn_*``                       121   M5
+south     ``clk``, ``rst_n``,             55    M5
+          ``ring_*``, ``scan_*``
+========  ==============================  ====  =====
+
+On the west edge 562 pins over 194 um need one pin every 0.35 um, about every
+seventh M4 track, and the east edge is similar. ``clk`` and ``rst_n`` enter at
+the south mouth of channel A or channel B, whichever is nearer the centroid of
+the clock sinks after placement. The ring node sits in the south of the west
+region, near the ring pins.
+
+The hot spots are the two CRC trees, the 512-bit read muxes and the read
+registers beside the SRAM pins. They lie in the west region, channels A and B
+and the east region.
+
+Clocking
+--------
+
+- ``clk`` at 1.0 GHz is one tree from its south pin up the channel, on M5 and
+  above. The SRAM clock pins are balanced with the register sinks rather than
+  treated as macro sinks, and each SRAM sees the same clock as its bank read
+  register. The skew target is 80 ps, measured by a project script.
+- ``ring_clk`` at 100 MHz is asynchronous to ``clk``. It clocks only the ring
+  node and has a small tree of its own in the south-west.
+- In mode ``shift`` both clocks run at 100 MHz with ``scan_en`` high.
+
+Clock gates (``rrm_clock_gate``) are placed on each bank's write register and
+read registers, the CRC pipelines, the retry entries, the output buffer and
+skid register, and the policy table. Their test enable is ``scan_en``.
+
+=========================================  ============  ==================================
+Signals                                    Direction     Scheme
+=========================================  ============  ==================================
+``hs_req``                                 ring to core  Two-flop synchronizer
+``hs_write``, ``hs_addr``, ``hs_wdata``    ring to core  Held stable while the request is
+                                                         high, sampled after the
+                                                         synchronized request
+``hs_ack``                                 core to ring  Two-flop synchronizer
+``hs_status``, ``hs_rdata``                core to ring  Held by the core, sampled after
+                                                         the synchronized acknowledge
+``ring_rst_n``                             ring to core  Reset synchronizer for the core
+                                                         half of the handshake
+=========================================  ============  ==================================
+
+The held data paths are bounded by a maximum delay of 1.0 ns, the faster
+period, rather than cut.
+
+Scan
+----
+
+Every flop is a scan flop (SDFH, QN only, and the chains invert). There are 16
+chains. Chains 0 to 14 are on ``clk`` and chain 15 holds the ``ring_clk``
+flops. Chains are stitched by placement, and no chain ends on the first stage
+of a synchronizer. We count about 12,000 flops from the unit list
+*(estimate)*. A ``clk`` chain is then about 800 flops, and a load takes about
+8 us at 100 MHz. A project script simulates a shift through every chain.
+
+Power grid and IR
+-----------------
+
+- M1 and M2 follow the cell rails, M5 and M6 carry straps at the stock pitch,
+  and M7 straps connect them to M8 and M9.
+- M8 and M9 carry the power straps that take the bumps. The bump array has
+  50 um pitch in x and y, checkerboard VDD and VSS, centered on the block, with
+  16 um pads. Each bump feeds the M9 straps of its own net under its pad, and
+  these points are the sources for static IR.
+- Each rail has one bump per 2 x 50 x 50 = 5,000 um2, about 12 per rail over
+  the core. At this density the drop is mostly spreading in M8 and M9 and is
+  even over the block (design review, row R5).
+
+The limit is 3% per rail at 1.25 times the power-virus power. Static drop
+scales with current, and at the measured power the limit is therefore
+3 / 1.25 = 2.4%. We budget 2.0% from the bumps through M8 and M9 and 0.4% from
+M7 down to the rails, and size M8 and M9 over the whole block for that. Our
+power estimate is 85 to 90 mW *(estimate)*, of which the SRAMs, all counted as
+active, are 8 x 6 + 3 x 0.8 = 50.4 mW. IR is checked on the placed design
+before routing. Extra metal at hot spots goes on M8, M9 and their vias first,
+because M5 to M7 carry the buses.
+
+Vt policy
+---------
+
+RVT is the default, and flops and clock buffers stay on RVT. LVT and SLVT go
+where timing needs them, mainly the retry pick, the ``rel_tready`` tree and the
+north port paths. SLVT is at most 35% of cells, measured by a project script.
+
+Resets
+------
+
+Every reset is synchronous, because no ASAP7 scan flop has an asynchronous
+reset, and each acts on its own domain alone.
+
+- ``rst_n`` resets the control flops (states, valid bits, pointers, counters,
+  registers). Data registers and SRAM contents are not reset, and every use of
+  them is qualified by a valid bit. ``in_ready``, ``rel_tvalid``,
+  ``cred_valid`` and ``chn_issue_valid`` are low from the first edge that
+  samples ``rst_n`` low, and ``rst_n`` is not pipelined inside the block.
+- A core reset loses every codeword and restarts the sequence window at 0. The
+  block does not drain. The decoder cluster, the command splitter and the
+  sequencers must discard all pre-reset work before ``rst_n`` is released,
+  because an old sequence number can fall inside the new window and cannot be
+  told apart from new work.
+- The core half of the register handshake is reset by ``ring_rst_n`` through
+  its synchronizer, not by ``rst_n``, and answers status 1 while ``rst_n`` is
+  low (design review, row R6).
+- ``ring_rst_n`` resets the ring node and that core half. Codeword traffic
+  carries on, and a frame on the ring is lost.
+
+Verification
+------------
+
+The interface specification and a Python reference model come before the RTL.
+The model takes arrivals, die-ready events, back-pressure and register accesses
+and gives the release order, ``rel_tuser`` fields, issues and counters. Two
+Murphi models check the ordering and replay protocol before the RTL of the
+ring, the releaser and the scheduler is written. One models the messages, and a
+message that a state does not expect is an error. The other models the ring
+and releaser pipeline cycle by cycle. Both check slot ownership, data, order
+and deadlock, and every counterexample becomes a bench case.
+
+The self-checking SystemVerilog testbench is written from the interface
+specification, independently of the RTL. Checkers that run in every test
+compare each released beat and ``rel_tuser`` with the expected stream, hold
+AXI4-Stream stability, and flag a second issue to a die before its ready bit
+has fallen and risen.
+
+=================  =========================================  ==========================
+Run                Stimulus                                   Checked
+=================  =========================================  ==========================
+``workload``       Power virus: random data, ``in_valid``     ``workload_cycles``,
+                   and ``rel_tready`` high, a quarter of      activity for power and IR
+                   reads failing, every die toggling ready,
+                   rereads back within 500 cycles, under
+                   50,000 cycles
+``throughput``     Every codeword passing, in order, both     ``beats_in_per_kcycle``,
+                   ports at full rate                         ``beats_out_per_kcycle``,
+                                                              at least 990
+``latency``        Head codeword arriving last, older ones    ``release_latency_cycles``,
+                   gone, ``rel_tready`` high                  at most 8
+``core_reset``     ``rst_n`` in mid-traffic, old sequence     quiet ports in reset,
+                   numbers below 64 withheld afterwards, an   restart at 0
+                   access in the first cycle after
+``ring_reset``     ``ring_rst_n`` in mid-traffic and          traffic undisturbed,
+                   mid-frame, a frame in the first cycle      frame resent
+                   after
+``ring_access``    Every register, unmapped addresses, a      reset values, status codes
+                   core reset at each handshake phase
+``retry_exhaust``  Codewords failing up to the step limit     policy per step,
+                                                              uncorrectable zero data
+``queue_full``     More failing codewords than queue          ``in_ready`` high, no loss,
+                   entries, dies held not ready, then freed   no deadlock
+``hole_timeout``   A reread never returned, a late reread,    timeout release, tag 0,
+                   an idle gap longer than the timeout        late reread dropped
+``backpressure``   Random ``rel_tready``                      every beat once, in order
+``bank_conflict``  Writes and reads meeting on each bank      no lost or repeated beat
+``crc_inject``     ``ERROR_INJECT`` on chosen beats and bits  ``crc_error`` on tlast
+                                                              only, counter
+=================  =========================================  ==========================
+
+Sign-off measures the coverage and the mutant score of the testbench. A
+surviving mutant gets a better test, never a design change. The ``workload``
+run also gives the switching activity for power and static IR on both rails. We
+record the IR maps before and after each change to straps, vias or clock buffer
+placement, and recheck timing each time.
+
+Measured results
+----------------
+
+Measured figures are recorded in the run records.
