@@ -177,7 +177,8 @@ Ports
      - ``chn_issue_mode``
      - out
      - 2
-     - 0 hard reread, 1 2-bit soft read, 2 3-bit soft read.
+     - 0 hard reread, 1 2-bit soft read, 2 3-bit soft read, 3 reserved
+       (passed through from the policy table).
    * - south
      - ``ring_in_valid``, ``ring_in_data``
      - in
@@ -210,8 +211,12 @@ between them but never interleave with another codeword.
 on the retry queue, the holding buffer or the slot table.
 
 The beat counter defines codeword boundaries: the sixteenth beat after a first
-beat ends the codeword. ``in_last`` on any other beat, or missing on beat 15,
+beat ends the codeword. Each beat on which ``in_last`` disagrees with beat 15
 counts one protocol error and changes nothing else.
+
+Upstream must deliver or discard every read, first read or reread, within
+1 ms of its command. A later one could meet its sequence number again after
+the 16-bit numbers wrap.
 
 Window and acceptance. Let ``head`` be the sequence number of the next
 codeword to be released (0 after a core reset) and ``d = (in_seq - head) mod
@@ -246,10 +251,11 @@ expects it:
 
 A dropped codeword is consumed at full rate, written nowhere, and counted. An
 accepted codeword with ``in_pass`` = 1 goes to arriving, then held once its
-beat 15 is written. An accepted codeword with ``in_pass`` = 0 fails: if its
-step count equals the step limit it goes to dead with ``uncorrectable`` set,
-and otherwise its step count is incremented and it goes to retry wait. The
-step count of a first arrival starts at 0.
+beat 15 is written and its intake CRC is recorded. An accepted codeword with
+``in_pass`` = 0 fails, decided on its first beat: if its step count is at or
+above the step limit it goes to dead with ``uncorrectable`` set, and otherwise
+its step count is incremented and it goes to retry wait. The step count of a
+first arrival starts at 0, so it counts the rereads requested.
 
 The first beat of every accepted arrival, passing or failing, records
 ``in_tag`` and ``in_offset`` for the codeword. ``in_die`` is recorded on the
@@ -259,7 +265,8 @@ Retry queue and sequencer port
 ------------------------------
 
 Failing codewords in retry wait enter a retry queue of ``RETRY_DEPTH`` entries
-(32), oldest sequence number first, as entries free. A full queue never stops
+(32), oldest sequence number first, as entries free. The queue itself is kept
+in age order, the order of entry. A full queue never stops
 intake: the codeword waits in its ring entry until an entry frees, so the
 queue cannot deadlock against rereads that the decoder cluster is holding.
 
@@ -275,7 +282,8 @@ one-command retry slot for die d is empty. An issue is captured whenever
 ``chn_issue_valid`` is high; there is no ready. After capturing an issue for
 die d, the sequencer holds it, drives ``chn_die_ready[d]`` low from the next
 cycle, runs the retry when the die is free, and raises ``chn_die_ready[d]``
-again only when the slot is empty. The sequencer's ordinary reads do not
+again only when the slot is empty, after at least one cycle low. The
+sequencer's ordinary reads do not
 change ``chn_die_ready``, so an issue that reaches the pins after the die has
 started other work is still kept.
 
@@ -285,8 +293,10 @@ again. A die therefore receives at most one issue per rise of its ready bit.
 The sequencer returns the reread, as a normal codeword with the same
 ``in_seq``, through the decoder cluster to the intake port.
 
-Purge. A queue entry whose codeword has been released (hole timeout) is never
-issued.
+Purge. A queue entry whose codeword has timed out is removed, and never
+issued. An issue already granted when the timeout happens still reaches the
+pins, so that the hold-off of its die ends normally; its reread is then
+dropped on return.
 
 Release
 -------
@@ -355,7 +365,10 @@ intake byte order. It is not visible at the ports; only the comparison is.
 
 Credits. One credit is returned for each codeword released: ``cred_valid`` is
 high for one cycle, with ``cred_seq``, in the cycle after its tlast beat is
-accepted.
+accepted. The head advances on the edge that accepts the tlast beat.
+
+A core reset can cut a codeword short on the release port. The DMA must
+discard a codeword that has no accepted tlast beat when ``rst_n`` falls.
 
 Hole timer. The timer counts cycles while the head entry is in retry wait or
 retry out, or is empty while at least one younger entry of the window is
@@ -443,8 +456,9 @@ register resets with ``rst_n``.
      - RW
      - 0
      - Bit 0 arms a single bit flip, bits 4:1 select the beat and bits 13:5
-       the bit. The flip is applied to the next passing codeword written to
-       the holding buffer, after its CRC is computed; bit 0 then clears.
+       the bit. The flip is applied to the first passing codeword accepted
+       after the write, after its intake CRC is computed, and bit 0 clears
+       when that codeword's first beat is accepted.
    * - 0x04
      - HEAD
      - RO
@@ -502,7 +516,8 @@ register resets with ``rst_n``.
      - 0
      - Misplaced or missing ``in_last``.
 
-Counters saturate at 0xFFFFFFFF and are not cleared by a read. The default
+Counters saturate at 0xFFFFFFFF and are not cleared by a read. A read of an
+unmapped address returns 0 with status 2. The default
 policy entry n has vref ``8 * (n + 1)``, and mode 0 for n below 4, mode 1 for n
 of 4 and 5, and mode 2 above.
 
