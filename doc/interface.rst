@@ -25,21 +25,23 @@ Clocks and resets
      - Ring reset, active low, synchronous to ``ring_clk``.
 
 All four are on the south edge. Every functional port except the ring
-belongs to ``clk``. All ports are sampled and driven on the rising edge. A reset acts on the first edge that
-samples it low.
+belongs to ``clk``. All ports are sampled and driven on the rising edge.
 
-Core reset. While ``rst_n`` is low, ``in_ready``, ``rel_tvalid``,
-``cred_valid`` and ``chn_issue_valid`` are low from the first edge that samples
-``rst_n`` low. A core reset loses every codeword held or in flight, returns
+Core reset. ``rst_n`` is registered at its pin like every other input, so the
+core reset acts from the second edge that samples ``rst_n`` low. From then on,
+while ``rst_n`` stays low, ``in_ready``, ``rel_tvalid``, ``cred_valid`` and
+``chn_issue_valid`` are low. A transfer on the first such edge is taken in and
+then lost with the reset. A core reset loses every codeword held or in flight, returns
 the sequence window to head 0, clears the counters and restores the default
-register values. ``in_ready`` is high in the first cycle after the edge that
-samples ``rst_n`` high. The command splitter, the decoder cluster and the
+register values. ``in_ready`` rises on the second edge that samples
+``rst_n`` high. The command splitter, the decoder cluster and the
 channel sequencers must discard all work from before the reset, including
 rereads in flight, before ``rst_n`` is released, and sequence numbers restart
 at 0. The block does not drain or filter old work, because an old sequence
 number can fall inside the new window.
 
-Ring reset. ``ring_rst_n`` resets the ring node and the core half of the
+Ring reset. ``ring_rst_n`` acts from the first ``ring_clk`` edge that samples
+it low. It resets the ring node and the core half of the
 register handshake. Codeword traffic is not affected. A frame on the ring at
 the time is lost, and the ring master must send it again. ``ring_out_valid`` is
 low while ``ring_rst_n`` is low.

@@ -52,6 +52,15 @@ module lieksa_rrm #(
   // chains are stitched at scan insertion
   assign scan_out = '0;
 
+  // CORE RESET
+  // rst_n is registered at its pin like every other input, so its tree to the
+  // core registers starts from one flop and has a whole cycle.
+  logic core_rst_n;
+
+  always_ff @(posedge clk) begin
+    core_rst_n <= rst_n;
+  end
+
   // REGISTER FILE AND RING NODE
   logic         hs_req;
   logic         hs_write;
@@ -88,7 +97,7 @@ module lieksa_rrm #(
 
   rrm_regs u_regs (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (core_rst_n),
     .ring_rst_n   (ring_rst_n),
     .scan_en      (scan_en),
     .hs_req       (hs_req),
@@ -134,7 +143,7 @@ module lieksa_rrm #(
 
   rrm_intake u_intake (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (core_rst_n),
     .scan_en        (scan_en),
     .in_valid       (in_valid),
     .in_ready       (in_ready),
@@ -194,7 +203,7 @@ module lieksa_rrm #(
 
   rrm_reorder_ring u_ring (
     .clk                (clk),
-    .rst_n              (rst_n),
+    .rst_n              (core_rst_n),
     .step_limit         (step_limit),
     .hole_timeout       (hole_timeout),
     .lookup_valid       (lookup_valid),
@@ -245,7 +254,7 @@ module lieksa_rrm #(
 
   rrm_holding_buffer u_holding (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (core_rst_n),
     .scan_en       (scan_en),
     .wr_valid      (wr_valid),
     .wr_slot       (wr_slot),
@@ -261,7 +270,7 @@ module lieksa_rrm #(
 
   rrm_slot_table u_slots (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (core_rst_n),
     .wr_valid          (slot_wr_valid),
     .wr_slot           (slot_wr_slot),
     .wr_data           (slot_wr_data),
@@ -284,7 +293,7 @@ module lieksa_rrm #(
     .RETRY_DEPTH (RETRY_DEPTH)
   ) u_scheduler (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (core_rst_n),
     .scan_en           (scan_en),
     .chn_die_ready     (chn_die_ready),
     .chn_issue_valid   (chn_issue_valid),
@@ -322,7 +331,7 @@ module lieksa_rrm #(
 
   rrm_releaser u_releaser (
     .clk                 (clk),
-    .rst_n               (rst_n),
+    .rst_n               (core_rst_n),
     .scan_en             (scan_en),
     .rel_tvalid          (rel_tvalid),
     .rel_tready          (rel_tready),

@@ -157,7 +157,11 @@ module rrm_regs (
       end
       default: begin
         if (hs_addr[7:4] == PAGE_POLICY) begin
-          read_value[9:0] = policy[10*hs_addr[3:0] +: 10];
+          for (int n = 0; n < 16; n++) begin
+            if (hs_addr[3:0] == 4'(n)) begin
+              read_value[9:0] = policy[10*n +: 10];
+            end
+          end
         end
         if (hs_addr[7:4] == PAGE_COUNTERS && hs_addr[3:0] < 4'(COUNTERS)) begin
           read_value = counters[hs_addr[3:0]];
@@ -207,7 +211,11 @@ module rrm_regs (
     if (!rst_n) begin
       policy <= POLICY_RESET;
     end else if (policy_write) begin
-      policy[10*hs_addr[3:0] +: 10] <= hs_wdata[9:0];
+      for (int n = 0; n < 16; n++) begin
+        if (hs_addr[3:0] == 4'(n)) begin
+          policy[10*n +: 10] <= hs_wdata[9:0];
+        end
+      end
     end
   end
 
