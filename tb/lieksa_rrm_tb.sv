@@ -58,6 +58,9 @@ module lieksa_rrm_tb;
     int wait_released;       // start once this many codewords have left
     longint ready_cycle;
     int hole_hold;           // reread held until the codeword has been the head this long
+    longint start_cycle;     // first beat not before this cycle
+    int last_gap;            // idle cycles before beat 15
+    bit hold_seq;            // in_seq kept on the other beats while the other fields change
 
     function new(logic [15:0] seq_value);
       seq = seq_value;
@@ -72,6 +75,9 @@ module lieksa_rrm_tb;
       wait_released = -1;
       ready_cycle = 0;
       hole_hold = -1;
+      start_cycle = 0;
+      last_gap = 0;
+      hold_seq = 1'($urandom);
     endfunction
   endclass
 
@@ -88,10 +94,11 @@ module lieksa_rrm_tb;
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
-  // The ring clock gets an offset that is no multiple of the core period.
+  // The ring clock gets an offset that is no multiple of the core period, and a period 0.4% longer
+  // than ten core cycles, so requests reach the core at every phase of clk.
   initial begin
     #3.731;
-    forever #5.0 ring_clk = ~ring_clk;
+    forever #5.02 ring_clk = ~ring_clk;
   end
 
   // DUT
@@ -200,6 +207,10 @@ module lieksa_rrm_tb;
   bit reread_new_fields [65536];
   bit expect_timeout [65536];
   int timeout_trigger [65536];
+  int reread_wait_released [65536];
+  bit race_arrival [65536];  // arrival may lose to the hole timeout
+  bit race_pass [65536];
+  logic [3:0] race_step [65536];
   longint first_in [65536];
   longint last_in [65536];
   longint first_out [65536];
@@ -232,6 +243,7 @@ module lieksa_rrm_tb;
   logic stall_last = 1'b0;
   logic [46:0] stall_user = '0;
   bit timeout_check = 1'b0;
+  int race_dropped = 0;
   int worst_latency = -1000;
   int latency_samples = 0;
   bit latency_enable = 1'b0;
@@ -253,6 +265,7 @@ module lieksa_rrm_tb;
   int in_gap_percent = 0;
   bit reset_junk = 1'b1;
   int fillers_sent = 0;
+  int last_gap_left = 0;
 
   // sequencer
   bit slot_full [64];
@@ -265,6 +278,7 @@ module lieksa_rrm_tb;
   int return_min = 20;
   int return_max = 120;
   int issue_log [$];
+  longint issue_cycle_log [$];
 
   // DMA
   ready_mode_t ready_mode = READY_HIGH;
@@ -374,6 +388,10 @@ module lieksa_rrm_tb;
       reread_new_fields[s] = 1'b0;
       expect_timeout[s] = 1'b0;
       timeout_trigger[s] = -1;
+      reread_wait_released[s] = -1;
+      race_arrival[s] = 1'b0;
+      race_pass[s] = 1'b0;
+      race_step[s] = '0;
       first_in[s] = 0;
       last_in[s] = 0;
       first_out[s] = 0;
@@ -408,6 +426,7 @@ module lieksa_rrm_tb;
       last_ready_high[d] = -1000;
     end
     issue_log.delete();
+    issue_cycle_log.delete();
     reset_registers();
   endtask
 
@@ -459,6 +478,37 @@ module lieksa_rrm_tb;
                      seq, cycle, low, high, limit));
   endtask
 
+  // An arrival that met the hole timeout was taken when its tag and offset leave with the codeword.
+  task automatic resolve_race(logic [15:0] seq);
+    bit taken;
+    bit zero;
+    taken = (rel_tuser[31:16] === tag[seq]) && (rel_tuser[39:32] === offset[seq]);
+    zero = (rel_tuser[31:16] === 16'd0) && (rel_tuser[39:32] === 8'd0);
+    if (!taken && !zero) begin
+      fail($sformatf("seq %0d left with tag %h offset %h, neither its arrival's nor zero", seq,
+                     rel_tuser[31:16], rel_tuser[39:32]));
+      return;
+    end
+    if (taken) begin
+      if (rel_tuser[45] === 1'b1 && race_pass[seq])
+        fail($sformatf("seq %0d was taken as a passing codeword and then released by the hole timer", seq));
+      return;
+    end
+    if (rel_tuser[45] !== 1'b1) begin
+      fail($sformatf("seq %0d left without its arrival's tag and without timeout", seq));
+      return;
+    end
+    // dropped behind the timeout
+    count[ARRIVALS]--;
+    if (!race_pass[seq])
+      count[FAILS]--;
+    count[DROPS]++;
+    arrived[seq] = 1'b0;
+    step[seq] = race_step[seq];
+    state[seq] = EMPTY;
+    race_dropped++;
+  endtask
+
   task automatic monitor_release();
     logic [15:0] seq;
     logic [5:0] slot;
@@ -490,6 +540,8 @@ module lieksa_rrm_tb;
     slot = seq[5:0];
 
     if (rel_beat == 0) begin
+      if (race_arrival[seq] && arrived[seq])
+        resolve_race(seq);
       if (rel_tuser[45]) begin
         if (!timeout_check)
           fail($sformatf("seq %0d released by the hole timer in a run without timeouts", seq));
@@ -594,6 +646,7 @@ module lieksa_rrm_tb;
     d = int'(chn_issue_die);
     count[ISSUES]++;
     issue_log.push_back(int'(seq));
+    issue_cycle_log.push_back(cycle);
 
     // hold-off and slot
     if (die_track[d] != DIE_FREE)
@@ -643,6 +696,7 @@ module lieksa_rrm_tb;
     else
       job.ready_cycle = cycle + random_range(return_min, return_max);
     job.hole_hold = reread_hole_hold[seq];
+    job.wait_released = reread_wait_released[seq];
     reread_list.push_back(job);
   endtask
 
@@ -678,6 +732,8 @@ module lieksa_rrm_tb;
       if (in_window(seq) && (state[seq] == EMPTY || state[seq] == RETRY_OUT)) begin
         in_current_accepted = 1'b1;
         count[ARRIVALS]++;
+        race_step[seq] = step[seq];
+        race_pass[seq] = in_pass;
         if (state[seq] == EMPTY)
           die[seq] = in_die;
         tag[seq] = in_tag;
@@ -758,6 +814,8 @@ module lieksa_rrm_tb;
   function automatic bit job_startable(codeword_job job);
     logic [15:0] distance;
     longint since;
+    if (cycle < job.start_cycle)
+      return 1'b0;
     if (job.wait_released >= 0 && released_count < job.wait_released)
       return 1'b0;
     if (job.reread) begin
@@ -812,6 +870,7 @@ module lieksa_rrm_tb;
     end
     current_beat = 0;
     current_data = random_beat();
+    last_gap_left = current_job.last_gap;
   endtask
 
   task automatic decoder_step();
@@ -843,6 +902,10 @@ module lieksa_rrm_tb;
       if (current_job.gap_percent >= 0)
         gap = current_job.gap_percent;
     end
+    if (current_job != null && current_beat == 15 && last_gap_left > 0) begin
+      last_gap_left--;
+      gap = 100;
+    end
     if (current_job != null && int'($urandom_range(99)) >= gap) begin
       in_valid <= #(DRIVE_DELAY) 1'b1;
       in_data <= #(DRIVE_DELAY) current_data;
@@ -854,7 +917,7 @@ module lieksa_rrm_tb;
         in_tag <= #(DRIVE_DELAY) current_job.tag;
         in_offset <= #(DRIVE_DELAY) current_job.offset;
       end else begin
-        in_seq <= #(DRIVE_DELAY) 16'($urandom);
+        in_seq <= #(DRIVE_DELAY) current_job.hold_seq ? current_job.seq : 16'($urandom);
         in_die <= #(DRIVE_DELAY) 6'($urandom);
         in_pass <= #(DRIVE_DELAY) 1'($urandom);
         in_tag <= #(DRIVE_DELAY) 16'($urandom);
@@ -1455,6 +1518,24 @@ module lieksa_rrm_tb;
       ring_check(ADDR_POLICY + 1);
     end
 
+    // a frame whose first symbol meets the first ring_clk edge out of ring reset
+    for (int round = 0; round < 3; round++) begin
+      ring_wait_idle();
+      wait_cycles(random_range(10, 40));
+      @(posedge ring_clk);
+      ring_rst_n <= #(DRIVE_DELAY) 1'b0;
+      repeat (round + 1) @(posedge ring_clk);
+      @(negedge ring_clk);
+      ring_responses.delete();
+      ring_outstanding = 1'b1;
+      ring_push_frame(NODE, 8'h00, ADDR_STEP_LIMIT, '0, 1'b0, 1'b1);
+      @(posedge ring_clk);
+      ring_rst_n <= #(DRIVE_DELAY) 1'b1;
+      ring_finish(1'b0, ADDR_STEP_LIMIT, '0, read_data, status);
+      if (status != 2'd0 || read_data !== 32'd6)
+        fail($sformatf("STEP_LIMIT read in the first cycle after ring reset: status %0d data %h", status, read_data));
+    end
+
     wait_released(260, 20000);
     wait_intake_idle();
     check_counters();
@@ -1725,6 +1806,154 @@ module lieksa_rrm_tb;
   endtask
 
   // TEST: QUEUE FULL
+  // head to a slot index
+  task automatic advance_head(int index, inout int seq);
+    while (seq % WINDOW != index) begin
+      void'(add_codeword(seq, 0));
+      seq++;
+    end
+    wait_released(seq, 4000);
+  endtask
+
+  task automatic wait_issues(int number, int limit);
+    int waited;
+    waited = 0;
+    while (issue_log.size() < number) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit)
+        fatal($sformatf("%0d of %0d issues after %0d cycles", issue_log.size(), number, limit));
+    end
+  endtask
+
+  task automatic check_issue_order(int expected [$], string name);
+    if (issue_log.size() < expected.size()) begin
+      fail($sformatf("%s: %0d issues, expected %0d", name, issue_log.size(), expected.size()));
+      return;
+    end
+    foreach (expected[i]) begin
+      if (issue_log[i] != expected[i]) begin
+        fail($sformatf("%s: issue %0d was seq %0d, expected seq %0d", name, i, issue_log[i], expected[i]));
+        return;
+      end
+    end
+  endtask
+
+  // All dies rise in one cycle. With nothing waiting for an entry, the first issue of each die leaves
+  // oldest first, one per cycle.
+  task automatic order_wave(inout int seq);
+    codeword_job job;
+    int expected [$];
+    bit used [64];
+    logic [5:0] wave_die [32];
+    die_hold = '1;
+    busy_min = 150;
+    busy_max = 150;
+    for (int k = 0; k < 32; k++)
+      wave_die[k] = 6'(16 + k);
+    wave_die[5] = wave_die[4];
+    wave_die[20] = wave_die[9];
+    wave_die[27] = wave_die[9];
+    wave_die[31] = wave_die[30];
+    for (int k = 0; k < 32; k++) begin
+      job = add_codeword(seq + k, 1);
+      job.die = wave_die[k];
+    end
+    wait_intake_idle();
+    wait_cycles(40);
+    foreach (used[d])
+      used[d] = 1'b0;
+    for (int k = 0; k < 32; k++) begin
+      if (!used[wave_die[k]])
+        expected.push_back(seq + k);
+      used[wave_die[k]] = 1'b1;
+    end
+    issue_log.delete();
+    issue_cycle_log.delete();
+    die_hold = '0;
+    wait_issues(expected.size(), 400);
+    check_issue_order(expected, "wave");
+    for (int i = 1; i < expected.size(); i++)
+      if (issue_cycle_log[i] != issue_cycle_log[0] + i)
+        fail($sformatf("wave: issue %0d left %0d cycles after the first", i, issue_cycle_log[i] - issue_cycle_log[0]));
+    wait_released(seq + 32, 3000);
+    seq += 32;
+    busy_min = 5;
+    busy_max = 30;
+  endtask
+
+  // Entries are freed from the last to the first, so the 32 codewords waiting on one die go in against
+  // the entry order. They sit on both sides of the head's slot index and must still enter oldest first.
+  task automatic order_reverse_fill(inout int seq, input logic [5:0] die_x);
+    codeword_job job;
+    int expected [$];
+    int offsets [$];
+    int issued;
+    die_hold = '1;
+    issued = count[ISSUES];
+    for (int k = 0; k < 32; k++) begin
+      job = add_codeword(seq + 28 + k, 1);
+      job.die = 6'(32 + k);
+    end
+    wait_intake_idle();
+    wait_cycles(40);
+    for (int offset = 63; offset >= 60; offset--)
+      offsets.push_back(offset);
+    for (int offset = 27; offset >= 0; offset--)
+      offsets.push_back(offset);
+    offsets.shuffle();
+    foreach (offsets[i]) begin
+      job = add_codeword(seq + offsets[i], 1);
+      job.die = die_x;
+    end
+    wait_intake_idle();
+    wait_cycles(40);
+    if (count[ISSUES] != issued)
+      fail("issue to a die that was never ready");
+
+    issue_log.delete();
+    for (int k = 31; k >= 0; k--) begin
+      die_hold[32 + k] = 1'b0;
+      wait_issues(32 - k, 200);
+      if (issue_log[31 - k] != seq + 28 + k)
+        fail($sformatf("reverse fill: die %0d issued seq %0d, expected %0d", 32 + k, issue_log[31 - k], seq + 28 + k));
+      wait_cycles(16);
+    end
+
+    issue_log.delete();
+    die_hold[die_x] = 1'b0;
+    wait_issues(32, 4000);
+    for (int offset = 0; offset < 28; offset++)
+      expected.push_back(seq + offset);
+    for (int offset = 60; offset < 64; offset++)
+      expected.push_back(seq + offset);
+    check_issue_order(expected, "reverse fill");
+    die_hold = '0;
+    wait_released(seq + 64, 4000);
+    seq += 64;
+  endtask
+
+  // one die, one issue per rise of its ready
+  task automatic order_one_die(inout int seq, input logic [5:0] die_y);
+    codeword_job job;
+    int expected [$];
+    die_hold = '1;
+    for (int k = 0; k < 32; k++) begin
+      job = add_codeword(seq + k, 1);
+      job.die = die_y;
+      expected.push_back(seq + k);
+    end
+    wait_intake_idle();
+    wait_cycles(40);
+    issue_log.delete();
+    die_hold[die_y] = 1'b0;
+    wait_issues(32, 4000);
+    check_issue_order(expected, "one die");
+    die_hold = '0;
+    wait_released(seq + 32, 4000);
+    seq += 32;
+  endtask
+
   task automatic test_queue_full();
     codeword_job job;
     int failing;
@@ -1797,13 +2026,162 @@ module lieksa_rrm_tb;
     wait_released(seq, 4000);
     wait_intake_idle();
     check_counters();
+
+    // two codewords on one die, with its ready raised again 1, 2 and 5 cycles after each capture
+    for (int i = 0; i < 3; i++) begin
+      busy_min = (i == 0) ? 1 : (i == 1) ? 2 : 5;
+      busy_max = busy_min;
+      for (int held = 0; held < 2; held++) begin
+        die_hold[9] = held[0];
+        for (int k = 0; k < 2; k++) begin
+          job = add_codeword(seq + k, 2);
+          job.die = 6'd9;
+          job.gap_percent = 0;
+        end
+        wait_intake_idle();
+        wait_cycles(20);
+        die_hold[9] = 1'b0;
+        seq += 2;
+        wait_released(seq, 3000);
+      end
+    end
+
+    // age order across the slot wrap, against the entry order, and on one die
+    busy_min = 5;
+    busy_max = 30;
+    advance_head(40, seq);
+    order_wave(seq);
+    advance_head(12, seq);
+    order_reverse_fill(seq, 6'd5);
+    advance_head(16, seq);
+    order_reverse_fill(seq, 6'd6);
+    order_one_die(seq, 6'd7);
+    wait_intake_idle();
+    check_counters();
   endtask
 
   // TEST: HOLE TIMEOUT
+  // Limits of 1 to 8 cycles end a failing head during its enqueue, pick, grant or issue. A later
+  // codeword on the same die must still be issued.
+  task automatic timeout_short_limits(inout int seq);
+    codeword_job job;
+    for (int limit = 1; limit <= 8; limit++) begin
+      ring_write(ADDR_HOLE_TIMEOUT, 32'(limit));
+      job = add_codeword(seq, 1);
+      job.die = 6'(40 + limit);
+      reread_delay[16'(seq)] = 300;
+      expect_timeout[16'(seq)] = 1'b1;
+      timeout_trigger[16'(seq)] = seq;
+      wait_released(seq + 1, 1000);
+      seq++;
+      ring_write(ADDR_HOLE_TIMEOUT, 32'd200000);
+      job = add_codeword(seq, 1);
+      job.die = 6'(40 + limit);
+      wait_released(seq + 1, 2000);
+      seq++;
+    end
+    while (reread_list.size() != 0 || current_job != null)
+      @(posedge clk);
+  endtask
+
+  // A passing head stalled by the DMA lets 32 failing codewords on held dies fill every queue entry,
+  // so each entry is purged once by a timeout.
+  task automatic timeout_purge_every_entry(inout int seq);
+    codeword_job job;
+    int first;
+    int issued;
+    first = seq;
+    ring_write(ADDR_HOLE_TIMEOUT, 32'd40);
+    die_hold = '1;
+    ready_mode = READY_LOW;
+    void'(add_codeword(seq, 0));
+    for (int k = 1; k <= 32; k++) begin
+      job = add_codeword(seq + k, 1);
+      job.die = 6'(k);
+      expect_timeout[16'(seq + k)] = 1'b1;
+      timeout_trigger[16'(seq + k)] = seq + k;
+    end
+    wait_intake_idle();
+    wait_cycles(40);
+    ready_mode = READY_HIGH;
+    wait_released(seq + 33, 6000);
+    seq += 33;
+    issued = count[ISSUES];
+    die_hold = '0;
+    wait_cycles(100);
+    if (count[ISSUES] != issued)
+      fail($sformatf("%0d issues for timed-out codewords", count[ISSUES] - issued));
+
+    ring_write(ADDR_HOLE_TIMEOUT, 32'd200000);
+    add_traffic(seq, first + 64 - seq, 0, 0);
+    seq = first + 64;
+    for (int k = 1; k <= 8; k++) begin
+      job = add_codeword(seq, 1);
+      job.die = 6'(k);
+      seq++;
+    end
+    wait_released(seq, 4000);
+    if (count[ISSUES] != issued + 8)
+      fail($sformatf("%0d issues for 8 failing codewords on the dies of timed-out ones", count[ISSUES] - issued));
+  endtask
+
+  // Rereads of timed-out codewords return with the head at s + 1, s + 63 and s + 64. Nothing younger
+  // is sent before they return, so the head waits there.
+  task automatic timeout_late_rereads(inout int seq);
+    codeword_job job;
+    int late [3] = '{1, 63, 64};
+    ring_write(ADDR_HOLE_TIMEOUT, 32'd64);
+    foreach (late[i]) begin
+      job = add_codeword(seq, 1);
+      reread_wait_released[16'(seq)] = seq + late[i];
+      expect_timeout[16'(seq)] = 1'b1;
+      timeout_trigger[16'(seq)] = seq;
+      add_traffic(seq + 1, late[i] - 1, 0, 0);
+      wait_released(seq + late[i], 6000);
+      while (reread_list.size() != 0 || current_job != null)
+        @(posedge clk);
+      wait_cycles(20);
+      seq += late[i];
+    end
+    ring_check(ADDR_COUNTERS + DROPS);
+    add_traffic(seq, 2, 0, 0);
+    seq += 2;
+    wait_released(seq, 2000);
+  endtask
+
+  // The head is missing while the next codeword is held, then arrives from 8 cycles before to 8
+  // cycles after the timeout. It is either taken or dropped, and leaves exactly once.
+  task automatic timeout_arrival_race(inout int seq, input bit pass);
+    codeword_job job;
+    int limit;
+    limit = 64;
+    ring_write(ADDR_HOLE_TIMEOUT, 32'(limit));
+    if (!pass)
+      die_hold = '1;
+    for (int offset = -8; offset <= 8; offset++) begin
+      void'(add_codeword(seq + 1, 0));
+      while (!arrived[16'(seq + 1)])
+        @(posedge clk);
+      job = add_codeword(seq, pass ? 0 : 1);
+      job.start_cycle = first_in[16'(seq + 1)] + limit + offset - 1;
+      job.gap_percent = 0;
+      job.tag = 16'($urandom_range(16'hFFFF, 1));
+      race_arrival[16'(seq)] = 1'b1;
+      expect_timeout[16'(seq)] = 1'b1;
+      timeout_trigger[16'(seq)] = seq + 1;
+      wait_released(seq + 2, 2000);
+      seq += 2;
+    end
+    die_hold = '0;
+    wait_cycles(50);
+    check_counters();
+  endtask
+
   task automatic test_hole_timeout();
     codeword_job job;
     int timeout;
     int released_before;
+    int seq;
     timeout = 160;
     timeout_check = 1'b1;
     ready_mode = READY_HIGH;
@@ -1837,11 +2215,12 @@ module lieksa_rrm_tb;
     first_queue.push_back(job);
     wait_intake_idle();
 
-    // idle longer than the timeout with nothing outstanding
+    // idle for ten timeouts with nothing outstanding
     released_before = released_count;
-    wait_cycles(3 * timeout);
+    wait_cycles(10 * timeout);
     if (released_count != released_before)
       fail("release during an idle gap");
+    ring_check(ADDR_COUNTERS + TIMEOUTS);
     job = add_codeword(9, 0);
     job.gap_percent = 40;
     wait_released(10, 2000);
@@ -1887,11 +2266,22 @@ module lieksa_rrm_tb;
     die_hold = '0;
     while (reread_list.size() != 0 || current_job != null)
       @(posedge clk);
-    ring_write(ADDR_HOLE_TIMEOUT, 32'd200000);
-    wait_intake_idle();
     check_counters();
     if (count[TIMEOUTS] != 10 || count[DROPS] < 2)
       fail($sformatf("bench model counted %0d timeouts and %0d drops", count[TIMEOUTS], count[DROPS]));
+    seq = 23;
+
+    timeout_short_limits(seq);
+    timeout_purge_every_entry(seq);
+    timeout_late_rereads(seq);
+    timeout_arrival_race(seq, 1'b0);
+    timeout_arrival_race(seq, 1'b1);
+
+    ring_write(ADDR_HOLE_TIMEOUT, 32'd200000);
+    wait_intake_idle();
+    check_counters();
+    $display("hole_timeout: %0d timeouts, %0d drops, %0d arrivals lost to the timeout", count[TIMEOUTS],
+             count[DROPS], race_dropped);
   endtask
 
   // TEST: BACKPRESSURE
@@ -2055,9 +2445,36 @@ module lieksa_rrm_tb;
       wait_released(seq, 3000);
       ring_check(ADDR_ERROR_INJECT);
     end
+
+    // a head that arrives back to back, then with 1 to 4 idle cycles before its last beat, released
+    // while it arrives, first clean and then with a flip armed
+    for (int armed = 0; armed < 2; armed++) begin
+      for (int gap = 0; gap <= 4; gap++) begin
+        if (armed)
+          arm_injection(int'($urandom_range(15)), int'($urandom_range(511)));
+        job = add_codeword(seq, 0);
+        job.gap_percent = 0;
+        job.last_gap = gap;
+        seq++;
+        wait_released(seq, 2000);
+      end
+      ring_check(ADDR_COUNTERS + CRC_ERRORS);
+    end
+
+    // with the arm bit clear, no value of the beat and bit fields changes the data
+    in_gap_percent = 80;
+    for (int b = 0; b < 512; b++) begin
+      if (first_queue.size() < 4) begin
+        add_traffic(seq, 8, 0, 0);
+        seq += 8;
+      end
+      ring_write(ADDR_ERROR_INJECT, {18'd0, 9'(b), 4'(b % 16), 1'b0});
+    end
+    wait_released(seq, 4000);
+    in_gap_percent = 0;
     wait_intake_idle();
     check_counters();
-    if (count[CRC_ERRORS] != 7)
+    if (count[CRC_ERRORS] != 12)
       fail($sformatf("bench model counted %0d CRC errors", count[CRC_ERRORS]));
   endtask
 
@@ -2092,7 +2509,11 @@ module lieksa_rrm_tb;
   initial begin : watchdog
     longint limit;
     repeat (2) @(posedge clk);
-    limit = (test_name == "workload" || test_name == "ring_access") ? 56000 : 40000;
+    case (test_name)
+      "workload", "ring_access": limit = 56000;
+      "crc_inject": limit = 160000;
+      default: limit = 40000;
+    endcase
     while (cycle < limit)
       @(posedge clk);
     fatal($sformatf("watchdog: %s still running after %0d cycles", test_name, limit));
