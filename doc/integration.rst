@@ -165,7 +165,6 @@ Open
 
 - The block has not been synthesized or placed. No timing, area, power or IR
   figure is measured yet.
-- ``RETRY_DEPTH`` stays at 32 until trial synthesis confirms it.
 - The core outline is checked again at placement, and the ``clk`` and
   ``rst_n`` pins move to channel A or B once the sinks are placed.
 - The budgets of ``rst_n``, the ring ports and scan are set with the

@@ -267,7 +267,7 @@ Retry queue and sequencer port
 ------------------------------
 
 Failing codewords in retry wait enter a retry queue of ``RETRY_DEPTH`` entries
-(32), oldest sequence number first, as entries free. The queue itself is kept
+(24), oldest sequence number first, as entries free. The queue itself is kept
 in age order, the order of entry. A full queue never stops
 intake: the codeword waits in its ring entry until an entry frees, so the
 queue cannot deadlock against rereads that the decoder cluster is holding.

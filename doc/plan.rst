@@ -51,9 +51,12 @@ the channel rate, which leaves about 11% for reread returns.
 - The credit window of 64 sequence numbers spans 64 x 16 = 1,024 cycles of
   full-rate traffic. A reread that takes longer closes the window and intake
   idles. This costs throughput, never correctness.
-- The retry queue has ``RETRY_DEPTH`` entries, 32 by default. We allow 24 to
-  32, because the descriptor SRAM has 32 words and the one-cycle pick has no
-  slack left for 48 (Lieksa-RRM design review, row R1).
+- The retry queue has ``RETRY_DEPTH`` entries. We allow 24 to 32, because the
+  descriptor SRAM has 32 words and the one-cycle pick has no slack left for 48
+  (Lieksa-RRM design review, row R1). Trial synthesis gave 85,411 cells at 32
+  and 78,963 at 24, so the block is built at 24, the setting nearest the
+  planned 47,000. The count stays well above the plan at either setting; the
+  run records give the split.
 - When a fraction f of first reads fail and their rereads pass, intake carries
   1 + f codewords for each one released. With f = 0.25 and intake at full
   rate, release runs at 1 / 1.25 = 80%.

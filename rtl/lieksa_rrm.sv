@@ -1,6 +1,6 @@
 // Lieksa-RRM read-retry and ordered-release manager.
 module lieksa_rrm #(
-  parameter int RETRY_DEPTH = 32
+  parameter int RETRY_DEPTH = 24
 ) (
   input  logic         clk,
   input  logic         rst_n,

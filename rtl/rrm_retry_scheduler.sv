@@ -1,6 +1,6 @@
 // Retry queue: enqueue from the ring, oldest-first pick per ready die, issue to the sequencers.
 module rrm_retry_scheduler #(
-  parameter int RETRY_DEPTH = 32
+  parameter int RETRY_DEPTH = 24
 ) (
   input  logic         clk,
   input  logic         rst_n,

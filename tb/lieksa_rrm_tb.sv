@@ -4,7 +4,7 @@ module lieksa_rrm_tb;
 
   // SIZES AND ADDRESSES
   localparam int WINDOW = 64;
-  localparam int RETRY_DEPTH = 32;
+  localparam int RETRY_DEPTH = 24;
   localparam logic [7:0] NODE = 8'h21;
   localparam logic [31:0] ID_VALUE = 32'h52524D01;
 
@@ -1845,17 +1845,17 @@ module lieksa_rrm_tb;
     codeword_job job;
     int expected [$];
     bit used [64];
-    logic [5:0] wave_die [32];
+    logic [5:0] wave_die [RETRY_DEPTH];
     die_hold = '1;
     busy_min = 150;
     busy_max = 150;
-    for (int k = 0; k < 32; k++)
+    for (int k = 0; k < RETRY_DEPTH; k++)
       wave_die[k] = 6'(16 + k);
     wave_die[5] = wave_die[4];
     wave_die[20] = wave_die[9];
-    wave_die[27] = wave_die[9];
-    wave_die[31] = wave_die[30];
-    for (int k = 0; k < 32; k++) begin
+    wave_die[21] = wave_die[9];
+    wave_die[RETRY_DEPTH - 1] = wave_die[RETRY_DEPTH - 2];
+    for (int k = 0; k < RETRY_DEPTH; k++) begin
       job = add_codeword(seq + k, 1);
       job.die = wave_die[k];
     end
@@ -1863,7 +1863,7 @@ module lieksa_rrm_tb;
     wait_cycles(40);
     foreach (used[d])
       used[d] = 1'b0;
-    for (int k = 0; k < 32; k++) begin
+    for (int k = 0; k < RETRY_DEPTH; k++) begin
       if (!used[wave_die[k]])
         expected.push_back(seq + k);
       used[wave_die[k]] = 1'b1;
@@ -1876,13 +1876,13 @@ module lieksa_rrm_tb;
     for (int i = 1; i < expected.size(); i++)
       if (issue_cycle_log[i] != issue_cycle_log[0] + i)
         fail($sformatf("wave: issue %0d left %0d cycles after the first", i, issue_cycle_log[i] - issue_cycle_log[0]));
-    wait_released(seq + 32, 3000);
-    seq += 32;
+    wait_released(seq + RETRY_DEPTH, 3000);
+    seq += RETRY_DEPTH;
     busy_min = 5;
     busy_max = 30;
   endtask
 
-  // Entries are freed from the last to the first, so the 32 codewords waiting on one die go in against
+  // Entries are freed from the last to the first, so the codewords waiting on one die go in against
   // the entry order. They sit on both sides of the head's slot index and must still enter oldest first.
   task automatic order_reverse_fill(inout int seq, input logic [5:0] die_x);
     codeword_job job;
@@ -1891,13 +1891,13 @@ module lieksa_rrm_tb;
     int issued;
     die_hold = '1;
     issued = count[ISSUES];
-    for (int k = 0; k < 32; k++) begin
+    for (int k = 0; k < RETRY_DEPTH; k++) begin
       job = add_codeword(seq + 28 + k, 1);
       job.die = 6'(32 + k);
     end
     wait_intake_idle();
     wait_cycles(40);
-    for (int offset = 63; offset >= 60; offset--)
+    for (int offset = 63; offset >= 28 + RETRY_DEPTH; offset--)
       offsets.push_back(offset);
     for (int offset = 27; offset >= 0; offset--)
       offsets.push_back(offset);
@@ -1912,20 +1912,21 @@ module lieksa_rrm_tb;
       fail("issue to a die that was never ready");
 
     issue_log.delete();
-    for (int k = 31; k >= 0; k--) begin
+    for (int k = RETRY_DEPTH - 1; k >= 0; k--) begin
       die_hold[32 + k] = 1'b0;
-      wait_issues(32 - k, 200);
-      if (issue_log[31 - k] != seq + 28 + k)
-        fail($sformatf("reverse fill: die %0d issued seq %0d, expected %0d", 32 + k, issue_log[31 - k], seq + 28 + k));
+      wait_issues(RETRY_DEPTH - k, 200);
+      if (issue_log[RETRY_DEPTH - 1 - k] != seq + 28 + k)
+        fail($sformatf("reverse fill: die %0d issued seq %0d, expected %0d", 32 + k, issue_log[RETRY_DEPTH - 1 - k],
+                       seq + 28 + k));
       wait_cycles(16);
     end
 
     issue_log.delete();
     die_hold[die_x] = 1'b0;
-    wait_issues(32, 4000);
+    wait_issues(64 - RETRY_DEPTH, 4000);
     for (int offset = 0; offset < 28; offset++)
       expected.push_back(seq + offset);
-    for (int offset = 60; offset < 64; offset++)
+    for (int offset = 28 + RETRY_DEPTH; offset < 64; offset++)
       expected.push_back(seq + offset);
     check_issue_order(expected, "reverse fill");
     die_hold = '0;
