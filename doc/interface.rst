@@ -41,7 +41,9 @@ at 0. The block does not drain or filter old work, because an old sequence
 number can fall inside the new window.
 
 Ring reset. ``ring_rst_n`` acts from the first ``ring_clk`` edge that samples
-it low. It resets the ring node and the core half of the
+it low. It must be driven within 400 ps of its ``ring_clk`` edge, because it
+also enters the core clock domain through a reset synchronizer, and that
+crossing is bounded at 1 ns. It resets the ring node and the core half of the
 register handshake. Codeword traffic is not affected. A frame on the ring at
 the time is lost, and the ring master must send it again. ``ring_out_valid`` is
 low while ``ring_rst_n`` is low.

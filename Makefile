@@ -1,0 +1,148 @@
+include flow/config.mk
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+DESIGN_JSON ?= design.json
+BUILD_DIR   ?= build/$(DESIGN)
+SIGNOFF_CFG ?= signoff/$(DESIGN).toml
+
+export FLOW_HOME ?= /opt/orfs/flow
+export RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+export LIB_DIR   := $(abspath $(BUILD_DIR))/lib
+export FLOW_DIR  := $(abspath flow)
+export TMPDIR    := /tmp
+
+OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
+YOSYS    := yosys -q
+
+# CONTENT STAMPS
+# A stage reruns when the hash of its inputs changes, never on dates alone.
+# $(call stamp,FILE,INPUT FILES,VARIABLE NAMES)
+define stamp
+@mkdir -p $(dir $(1)); new=$$(mktemp $(1).XXXXXX); \
+{ sha256sum $(2); $(foreach v,$(3),printf '%s=%s\n' $(v) '$($(v))';) } | sha256sum > $$new; \
+if cmp -s $$new $(1); then rm $$new; else mv $$new $(1); fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+VARS_SETUP = DESIGN PLATFORM_DIR VT_LIST FLOW_CORNERS MACROS DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_LAYER
+
+# LIBRARIES
+# Run-time copies of the kit's compressed views, for Yosys and OpenSTA.
+LIB_STAMP := $(BUILD_DIR)/lib/inputs.sha
+
+$(LIB_STAMP): FORCE
+	$(call stamp,$@,,PLATFORM_DIR VT_LIST)
+
+$(BUILD_DIR)/lib/done: $(LIB_STAMP)
+	@for vt in $(VT_LIST); do for view in SS FF TT; do \
+	  for lib in $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$${vt}_$${view}_nldm_2*.lib*; do \
+	    name=$$(basename $$lib .gz); \
+	    case $$lib in *.gz) zcat $$lib > $(LIB_DIR)/$$name ;; *) cp $$lib $(LIB_DIR)/$$name ;; esac; \
+	  done; done; done
+	@touch $@
+
+# SYNTHESIS
+SYNTH_DIR := $(BUILD_DIR)/synth
+SYNTH_OUT := $(SYNTH_DIR)/$(DESIGN).v
+VARS_SYNTH = DESIGN VT_LIST MACROS CLOCK_PERIOD_PS DONT_USE_CELLS SYNTH_PARAMS RTL_FILES
+
+$(SYNTH_DIR)/inputs.sha: $(BUILD_DIR)/lib/done FORCE
+	$(call stamp,$@,flow/synth.tcl flow/sync_reset_map.v $(RTL_FILES),$(VARS_SYNTH))
+
+$(SYNTH_OUT): $(SYNTH_DIR)/inputs.sha
+	@echo "== synth"
+	@start=$$(date +%s); \
+	STAGE_DIR=$(abspath $(SYNTH_DIR)) $(YOSYS) -l $(SYNTH_DIR)/synth.log -c flow/synth.tcl > /dev/null && \
+	echo "synth took $$(( $$(date +%s) - start )) s" | tee $(SYNTH_DIR)/runtime.txt
+	@awk '/ cells$$/ {print "cells", $$1} /Chip area/ {print "area", $$NF}' $(SYNTH_DIR)/stat.rpt
+
+# PHYSICAL STAGES
+# Each stage reads the previous stage's database and writes its own. Scan
+# insertion, clock tree, routing and ECO stages slot into this chain.
+STAGES := floorplan macros pins taps pdn place
+
+VARS_floorplan = CORE_ASPECT TARGET_UTIL ROUTED_GROWTH CORE_MARGIN CORE_WIDTH CORE_HEIGHT NORTH_STRIP WEST_REGION EAST_REGION CHANNEL_WIDTH MACRO_HALO
+VARS_macros    = WEST_REGION EAST_REGION CHANNEL_WIDTH MACRO_HALO
+VARS_pins      = PIN_LAYER_H PIN_LAYER_V
+VARS_taps      = TAP_DISTANCE MACRO_HALO
+VARS_pdn       = BUMP_PITCH BUMP_SIZE
+VARS_place     = PLACE_DENSITY CLOCK_PERIOD_PS
+
+FILES_place    = flow/constraints/func.sdc flow/checks.tcl
+
+define physical_stage
+$(BUILD_DIR)/$(1)/inputs.sha: $(2) FORCE
+	$$(call stamp,$$@,$(2) flow/setup.tcl flow/$(1).tcl $(FILES_$(1)),$(VARS_SETUP) $(VARS_$(1)))
+
+$(BUILD_DIR)/$(1)/$(DESIGN).odb: $(BUILD_DIR)/$(1)/inputs.sha
+	@echo "== $(1)"
+	@start=$$$$(date +%s); \
+	STAGE_DIR=$(abspath $(BUILD_DIR)/$(1)) INPUT=$(abspath $(2)) \
+	  $(OPENROAD) flow/$(1).tcl > $(BUILD_DIR)/$(1)/$(1).log 2>&1 \
+	  || { tail -25 $(BUILD_DIR)/$(1)/$(1).log; exit 1; }; \
+	echo "$(1) took $$$$(( $$$$(date +%s) - start )) s" | tee $(BUILD_DIR)/$(1)/runtime.txt
+
+$(1): $(BUILD_DIR)/$(1)/$(DESIGN).odb
+endef
+
+# Each stage's input is the database of the stage before it.
+define chain
+$(eval $(call physical_stage,$(firstword $(2)),$(1)))
+$(if $(word 2,$(2)),$(call chain,$(BUILD_DIR)/$(firstword $(2))/$(DESIGN).odb,$(wordlist 2,$(words $(2)),$(2))))
+endef
+$(call chain,$(SYNTH_OUT),$(STAGES))
+
+PLACED := $(BUILD_DIR)/place/$(DESIGN).odb
+
+.PHONY: synth $(STAGES) ci-flow early check-floorplan check-floorplan-cases check-flow-cases slvt bump-sources model bench ci clean
+synth: $(SYNTH_OUT)
+floorplan: pdn
+
+# CHECKS
+check-floorplan: $(PLACED)
+	@STAGE_DIR=$(abspath $(BUILD_DIR)/place) INPUT=$(abspath $(PLACED)) \
+	  $(OPENROAD) -log $(BUILD_DIR)/place/check_floorplan.log scripts/check_floorplan.tcl
+
+check-floorplan-cases: $(PLACED)
+	@scripts/check_floorplan_cases.sh $(PLACED) $(BUILD_DIR)/cases
+
+check-flow-cases: $(PLACED)
+	@scripts/check_flow_cases.sh $(PLACED) $(BUILD_DIR)/cases
+
+slvt: $(SYNTH_OUT) $(PLACED)
+	@python3 scripts/vt_share.py --max $(SLVT_MAX_PCT) $(SYNTH_OUT) $(BUILD_DIR)/place/$(DESIGN).v
+
+bump-sources: $(BUILD_DIR)/pdn/$(DESIGN).odb
+	@python3 scripts/bump_sources.py --check $(SIGNOFF_CFG) $(BUILD_DIR)/pdn/sources.txt
+
+ci-flow: place check-floorplan slvt bump-sources
+
+early: $(PLACED)
+	signoff run $(SIGNOFF_CFG) --early $(PLACED) 2>&1 | tee $(BUILD_DIR)/place/early.log
+	@tail -1 $(BUILD_DIR)/place/early.log | grep -q "SIGNOFF PARTIAL"
+
+# VERIFICATION
+model:
+	$(MAKE) -C model
+
+bench:
+	signoff run $(SIGNOFF_CFG) --only lock,design,bench
+
+# Every part runs even after a failure, so that one run shows all misses.
+CI_TARGETS = bench ci-flow early check-floorplan-cases check-flow-cases
+
+ci:
+	@passed=0; failed=0; \
+	for target in $(CI_TARGETS); do \
+	  if $(MAKE) --no-print-directory $$target; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "FAILED: make $$target"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+clean:
+	rm -rf $(BUILD_DIR)

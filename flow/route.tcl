@@ -1,0 +1,101 @@
+source $::env(FLOW_DIR)/setup.tcl
+load_stage
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_constraints $::env(FLOW_DIR)/constraints/func.sdc
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
+
+# GLOBAL ROUTE
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
+global_route -congestion_iterations 50 -congestion_report_file $stage_dir/congestion.rpt -verbose
+estimate_parasitics -global_routing
+
+proc stage_summary {file} {
+  set block [ord::get_db_block]
+  set summary [open $file w]
+  foreach scene {slow fast} {
+    foreach side {max min} {
+      set wns [expr {1e12 * [sta::worst_slack_scene [sta::find_scene $scene] $side]}]
+      set tns [expr {1e12 * [sta::total_negative_slack_scene_cmd [sta::find_scene $scene] $side]}]
+      puts $summary [format "%s_%s_wns_ps %.1f\n%s_%s_tns_ps %.1f" $scene $side $wns $scene $side $tns]
+    }
+  }
+  set cell_area 0
+  set macro_area 0
+  set cells 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + [$master getWidth] * [$master getHeight]}]
+    } elseif {![string match FILL* [$master getName]] && ![string match DECAP* [$master getName]]} {
+      incr cells
+      set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight]}]
+    }
+  }
+  set dbu2 [expr {pow([$block getDbUnitsPerMicron], 2)}]
+  set core [$block getCoreArea]
+  puts $summary "cells $cells"
+  puts $summary [format "cell_area_um2 %.1f" [expr {$cell_area / $dbu2}]]
+  puts $summary [format "utilization_pct %.1f" [expr {100.0 * ($cell_area + $macro_area) / ([$core dx] * [$core dy])}]]
+  close $summary
+}
+stage_summary $stage_dir/global_route_before_repair.rpt
+
+# REPAIR ON ROUTED PARASITICS
+# Only the nets that the repair touches are routed again.
+global_route -start_incremental
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 10
+detailed_placement
+global_route -end_incremental -congestion_report_file $stage_dir/congestion_repair.rpt
+estimate_parasitics -global_routing
+stage_summary $stage_dir/global_route.rpt
+report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 -digits 1 > $stage_dir/global_route_paths.rpt
+report_checks -path_delay min -scenes fast -group_path_count 10 -endpoint_path_count 1 -digits 1 >> $stage_dir/global_route_paths.rpt
+puts [exec cat $stage_dir/global_route_before_repair.rpt $stage_dir/global_route.rpt]
+write_db $stage_dir/global_route.odb
+
+# Detailed routing takes most of the run, so it starts only from a global
+# route that is close to closed.
+set setup_wns [expr {1e12 * [sta::worst_slack_scene [sta::find_scene slow] max]}]
+set hold_wns [expr {1e12 * [sta::worst_slack_scene [sta::find_scene fast] min]}]
+if {$setup_wns < -50 || $hold_wns < -20} {
+  error [format "global route leaves setup at %.1f ps and hold at %.1f ps" $setup_wns $hold_wns]
+}
+
+# ANTENNAS
+# The kit's technology LEF has no antenna rules, so this only confirms that
+# nothing needs a diode.
+set antenna_nets [check_antennas]
+if {$antenna_nets > 0} {
+  error "$antenna_nets nets break antenna rules and the kit has no diode cell"
+}
+
+# DETAILED ROUTE
+detailed_route -output_drc $stage_dir/drc.rpt -verbose 1
+write_db $stage_dir/detailed_route.odb
+set report [open $stage_dir/drc.rpt]
+set markers [regexp -all -line {^\s*violation type} [read $report]]
+close $report
+
+# FILL
+# Every row is filled in the first Vt, decaps first; taps stay.
+set fillers {}
+foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+  lappend fillers ${cell}_ASAP7_75t_$primary_vt
+}
+filler_placement $fillers
+global_connect
+check_placement
+
+estimate_parasitics -placement
+stage_summary $stage_dir/summary.rpt
+set summary [open $stage_dir/summary.rpt a]
+puts $summary "drc_markers $markers"
+close $summary
+puts [exec cat $stage_dir/summary.rpt]
+
+write_def $stage_dir/$design.def
+write_verilog $stage_dir/$design.v
+save_stage

@@ -1,0 +1,1 @@
+set ::env(TARGET_UTIL) 0.30
