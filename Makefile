@@ -98,7 +98,7 @@ $(call chain,$(SYNTH_OUT),$(STAGES))
 
 PLACED := $(BUILD_DIR)/place/$(DESIGN).odb
 
-.PHONY: synth $(STAGES) ci-flow early check-floorplan check-floorplan-cases check-flow-cases slvt bump-sources model bench ci clean
+.PHONY: synth $(STAGES) ci-flow early check-floorplan check-floorplan-cases check-flow-cases slvt bump-sources model bench model-test xcheck check-cases ir-maps scan-shift ci clean
 synth: $(SYNTH_OUT)
 floorplan: pdn
 
@@ -130,10 +130,31 @@ model:
 	$(MAKE) -C model
 
 bench:
-	signoff run $(SIGNOFF_CFG) --only lock,design,bench
+	signoff run $(SIGNOFF_CFG) --only lock,design,bench,coverage,mutants
+
+model-test:
+	python3 -m pytest -q tests/test_model.py
+
+# OWN CHECKS
+CHECKS_DIR := $(BUILD_DIR)/checks
+SCAN_DIR   := $(BUILD_DIR)/scan
+
+xcheck:
+	@CHECKS_DIR=$(CHECKS_DIR) scripts/xcheck/run.sh
+
+check-cases:
+	@CHECKS_DIR=$(CHECKS_DIR) scripts/xcheck/cases.sh
+	@CHECKS_DIR=$(CHECKS_DIR) scripts/ir_maps_cases.sh
+	@CHECKS_DIR=$(CHECKS_DIR) scripts/scan_shift/cases.sh
+
+ir-maps:
+	@python3 scripts/ir_maps.py --bumps $(BUILD_DIR)/pdn/bumps.txt --out $(CHECKS_DIR)/ir_maps build/signoff/$(DESIGN)/ir
+
+scan-shift: $(SCAN_DIR)/$(DESIGN).odb
+	@CHECKS_DIR=$(CHECKS_DIR) scripts/scan_shift/run.sh $(SCAN_DIR)/$(DESIGN).v $(SCAN_DIR)/chains.txt
 
 # Every part runs even after a failure, so that one run shows all misses.
-CI_TARGETS = bench ci-flow early check-floorplan-cases check-flow-cases
+CI_TARGETS = bench model-test xcheck check-cases ci-flow early check-floorplan-cases check-flow-cases
 
 ci:
 	@passed=0; failed=0; \
