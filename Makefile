@@ -98,7 +98,7 @@ $(call chain,$(SYNTH_OUT),$(STAGES))
 
 PLACED := $(BUILD_DIR)/place/$(DESIGN).odb
 
-.PHONY: synth $(STAGES) ci-flow early check-floorplan check-floorplan-cases check-flow-cases slvt bump-sources model bench model-test xcheck check-cases ir-maps scan-shift ci clean
+.PHONY: synth $(STAGES) ci-flow early check-floorplan check-floorplan-cases check-flow-cases slvt bump-sources model bench model-test xcheck check-cases ir-maps scan-shift layout-picture ci clean
 synth: $(SYNTH_OUT)
 floorplan: pdn
 
@@ -149,6 +149,13 @@ check-cases:
 
 ir-maps:
 	@python3 scripts/ir_maps.py --bumps $(BUILD_DIR)/pdn/bumps.txt --out $(CHECKS_DIR)/ir_maps build/signoff/$(DESIGN)/ir
+
+# The committed picture runs/layout.png comes from this target.
+PICTURE_DB ?= $(PLACED)
+layout-picture: $(PICTURE_DB)
+	@mkdir -p $(CHECKS_DIR)
+	@DB=$(abspath $(PICTURE_DB)) OUT=$(abspath $(CHECKS_DIR))/insts.txt $(OPENROAD) scripts/layout_dump.tcl > $(CHECKS_DIR)/layout_dump.log
+	@python3 scripts/layout_picture.py $(CHECKS_DIR)/insts.txt runs/layout.png "lieksa_rrm, $(notdir $(patsubst %/,%,$(dir $(PICTURE_DB)))) stage"
 
 scan-shift: $(SCAN_DIR)/$(DESIGN).odb
 	@CHECKS_DIR=$(CHECKS_DIR) scripts/scan_shift/run.sh $(SCAN_DIR)/$(DESIGN).v $(SCAN_DIR)/chains.txt

@@ -1,0 +1,79 @@
+# Lieksa-RRM
+
+Lieksa-RRM is the read-retry and ordered-release manager of a 16-channel
+enterprise SSD controller. It takes 1 KiB codewords from the LDPC hard-decoder
+cluster on a 512-bit stream, checks their CRC-32, holds passing codewords in a
+64 KiB buffer, has failing ones reread or soft-read through the channel
+sequencers, and releases every codeword to the host DMA strictly in sequence
+order on a 512-bit AXI4-Stream port. It is one flat ASAP7 block,
+`lieksa_rrm`, at 1.0 GHz with eleven SRAMs, and it is built for static IR-drop
+sign-off under a power-virus load.
+
+![Placed layout](runs/layout.png)
+
+The block is **not signed off**. It is placed and meets setup at the slow
+corner before the clock tree; scan, clock tree, routing and the full sign-off
+run are still open.
+
+## Targets and results
+
+| Target | Specification | Measured | Run |
+| --- | --- | --- | --- |
+| Throughput in, every codeword passing | at least 990 beats per 1000 cycles | 1000 | bench `throughput`, commit 173962c |
+| Throughput out | at least 990 beats per 1000 cycles | 1000 | bench `throughput`, commit 173962c |
+| Release latency | at most 8 cycles | 2 | bench `latency`, commit 173962c |
+| Power-virus workload | under 50,000 cycles | 40,293 | bench `workload`, commit 173962c |
+| Coverage | 90% of lines and branches | 100% and 99.4% | `make bench`, commit 173962c |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 16 of 20 | `make bench`, commit 173962c |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | no negative slack | +11.5 ps placed, ideal clocks | run 5, commit e0ffd49 |
+| Hold at SS and FF | no negative slack | not yet measured (no clock tree) | open |
+| Cells | about 47,000 planned, 94,000 ceiling | 78,963 synthesized, 80,381 placed | runs 4 and 5 |
+| Utilization | 53% routed | 47.7% placed, 51.9% predicted routed | run 5 |
+| Outline | about 1.6:1 | 340.0 x 213.3 um core (1.59) | run 5 |
+| SLVT share | at most 35% of cells | 7.3% synthesized, 3.5% placed | runs 4 and 5 |
+| Clock skew, core domain | within 80 ps | not yet measured | open |
+| Static IR drop per rail | 3% at 1.25 times power-virus power (2.4% at it) | not yet measured | open |
+
+The run records are in `runs/`, with the table of runs in `runs/runs.rst`.
+
+## Building and testing
+
+The test command is `make ci`, which `.ci/run` calls on a clean checkout. It
+runs `signoff` on the RTL and bench (lock, design, bench, coverage, mutants),
+the reference-model tests, the four-state check, the flow through placement
+with the floorplan and SLVT checks, `signoff run --early` on the placed
+database, and the bad-input cases of the project's own checks. It ends with a
+line `ci: N passed, N failed`.
+
+| Target | What it does |
+| --- | --- |
+| `make bench` | `signoff run signoff/lieksa_rrm.toml --only lock,design,bench,coverage,mutants` |
+| `make synth`, `make place` | synthesis and the physical stages up to placement, one database per stage under `build/lieksa_rrm/` |
+| `make ci-flow` | placement plus the floorplan, SLVT and bump-source checks |
+| `make early` | `signoff run --early` on the placed database |
+| `make model` | the two Murphi models of the ordering and replay protocol (outside CI) |
+| `make xcheck`, `make check-cases` | four-state check; bad-input cases of the own checks |
+
+A stage is rerun when the content of its inputs changes. `build/` may be a
+link to a cache folder; nothing under it is committed.
+
+Tools needed: the machine's `signoff` command (the project's sign-off; only
+its SIGNOFF PASS counts), OpenROAD, Yosys with `read_slang`, Verilator 5,
+Icarus Verilog, KLayout, the ASAP7 platform of OpenROAD-flow-scripts at
+`$FLOW_HOME`, Python 3 with pytest and matplotlib, and rumur for `make model`.
+
+## Repository
+
+| Folder | Contents |
+| --- | --- |
+| `rtl/` | SystemVerilog, one module per file; SRAMs, clock gates and synchronizers behind wrappers |
+| `tb/` | the self-checking bench and the model of the 64x28 SRAM, which the kit does not ship |
+| `model/` | Python reference model and the Murphi models |
+| `doc/` | interface specification, design plan, review table, model checking, integration notes |
+| `flow/` | Yosys and OpenROAD scripts by stage, constraints by mode |
+| `scripts/` | the project's own checks: floorplan rules, SLVT share, four-state simulation, clock skew, scan shift, IR maps |
+| `signoff/` | sign-off configuration; the limits file is the specification's and is locked |
+| `runs/` | run table, run records and the layout picture |
+| `tests/` | model tests; `tests/cases/` holds the inputs the project writes for its checks |
+
+The RTL is not frozen yet.
