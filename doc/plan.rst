@@ -136,16 +136,15 @@ Stage    Edge  Registered
 =======  ====  ===============================================================
 I0       0     Port register, beat and sideband
 I1       1     Beat counter, CRC data term, lookup request at the ring
-I2       2     Lookup result with the beat (accept, pass, drop), ring entry
-               updated
-write    3     Bank write register in the bank's channel
+I2       2     Lookup result with the beat (accept, pass, drop)
+write    3     Bank write register in the bank's channel, ring entry updated
 SRAM     4     Beat written
 =======  ====  ===============================================================
 
 The reorder ring sits in the middle of the north strip. The lookup takes two
 cycles, one leg to the ring and one back. A single-cycle lookup from the west
 region to a ring in the east and back is about 560 um, about 1.0 ns at RVT
-(design review, row R12). The ring updates the entry at edge 2 to arriving,
+(design review, row R12). The ring updates the entry at edge 3 to arriving,
 retry wait or dead, and a second arrival for the same slot comes at least 16
 cycles later.
 
@@ -193,29 +192,34 @@ Release and latency
 ~~~~~~~~~~~~~~~~~~~
 
 The releaser starts the head codeword as soon as its first beat is written,
-and its reads stay behind the intake writes beat by beat. Every beat spends the
-two cycles of the CRC recheck before the output register. ``crc_error`` is then
-ready with the tlast beat, and no gap forms between codewords. The holding
-buffer cannot stall. The releaser therefore issues a read only when its output
-buffer has room for every beat already in flight. At full rate about ten beats
-are in flight *(estimate: 6 read, 2 recheck, the issue decision and the output
-register)*, and the output buffer holds that many.
+and its reads stay behind the intake writes beat by beat. It follows the
+intake's write progress (slot, beats written, CRC written) rather than the ring
+state, so it never reads a beat before its write. The holding buffer cannot
+stall, so the releaser issues a read only when its output buffer has room for
+every beat already in flight. The buffer holds twelve beats: nine for the read
+loop from the issue decision to the output register, and the rest for the
+tlast beat, which waits until the recheck CRC of its codeword is final.
+``rel_tready`` drives only the output register enables, the valid flag and the
+buffer's read pointer and count.
 
-=============================================================  =====
-Event, head codeword, older ones gone, ``rel_tready`` high      Cycle
-=============================================================  =====
-Beat 0 accepted at the west pins                                0
-Write of beat 0 presented (ring entry arriving at edge 2)       3
-Releaser has registered the head state, read of beat 0          4
-Beat 0 read data valid                                          10
-Beat 0 on the east pins, after recheck and output register      13
-Beat 15 accepted at the west pins                               15
-Latest first beat allowed (last beat + 8)                       23
-=============================================================  =====
+==============================================================  =====
+Event, head codeword, older ones gone, ``rel_tready`` high       Cycle
+==============================================================  =====
+Beat 0 accepted at the west pins                                 0
+Write of beat 0 presented, ring entry arriving                   3
+Head state registered in the releaser                            4
+Codeword prepared, tag and offset read from the slot table       5, 6
+Read of beat 0 presented to the holding buffer                   8
+Beat 0 read data valid, into the output buffer                   14
+Beat 0 in the output register, ``rel_tvalid`` high               16
+Beat 15 accepted at the west pins                                15
+Latest first beat allowed (last beat + 8)                        23
+==============================================================  =====
 
-The first beat leaves two cycles before the last beat arrives, inside the
-8-cycle limit. A releaser that waited for beat 15 to be written would send its
-first beat in cycle 29, 14 cycles after the last beat. The early start is
+The first beat leaves about one cycle after the last beat arrives; the bench's
+``latency`` run measures 2 cycles as its worst over 36 samples (commit
+173962c). A releaser that waited for beat 15 to be written would send its
+first beat more than 8 cycles after the last one, so the early start is
 required.
 
 Retry pick
