@@ -104,3 +104,27 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after synthesis; the RTL drives scan_out low"
+
+# CLOCK-DOMAIN CROSSINGS
+# The register ring handshake is the only path between ring_clk and clk.
+[[crossing]]
+scheme = "synchroniser"
+from = ["hs_req", "hs_ack"]
+reason = "request and acknowledge of the four-phase register handshake, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_regs.u_reset_sync.meta"]
+modes = ["func"]
+reason = "the ring reset enters the core half of the handshake through a two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["hs_addr", "hs_write", "hs_wdata"]
+reason = "held by the ring node from before the request rises until the acknowledge returns; the core samples them only while its synchronized request is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["hs_status", "hs_rdata"]
+reason = "held by the core half from before the acknowledge rises until the request falls; the ring node samples them only once its synchronized acknowledge is high"
