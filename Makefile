@@ -61,9 +61,8 @@ $(SYNTH_OUT): $(SYNTH_DIR)/inputs.sha
 	@awk '/ cells$$/ {print "cells", $$1} /Chip area/ {print "area", $$NF}' $(SYNTH_DIR)/stat.rpt
 
 # PHYSICAL STAGES
-# Each stage reads the previous stage's database and writes its own. Scan
-# insertion, clock tree, routing and ECO stages slot into this chain.
-STAGES := floorplan macros pins taps pdn place
+# Each stage reads the previous stage's database and writes its own.
+STAGES := floorplan macros pins taps pdn place scan cts route final
 
 VARS_floorplan = CORE_ASPECT TARGET_UTIL ROUTED_GROWTH CORE_MARGIN CORE_WIDTH CORE_HEIGHT NORTH_STRIP WEST_REGION EAST_REGION CHANNEL_WIDTH MACRO_HALO
 VARS_macros    = WEST_REGION EAST_REGION CHANNEL_WIDTH MACRO_HALO
@@ -73,6 +72,10 @@ VARS_pdn       = BUMP_PITCH BUMP_SIZE
 VARS_place     = PLACE_DENSITY CLOCK_PERIOD_PS
 
 FILES_place    = flow/constraints/func.sdc flow/checks.tcl
+FILES_scan     = flow/constraints/func.sdc
+FILES_cts      = flow/constraints/func.sdc
+FILES_route    = flow/constraints/func.sdc
+FILES_final    = flow/constraints/func.sdc flow/constraints/shift.sdc
 
 define physical_stage
 $(BUILD_DIR)/$(1)/inputs.sha: $(2) FORCE
@@ -98,7 +101,7 @@ $(call chain,$(SYNTH_OUT),$(STAGES))
 
 PLACED := $(BUILD_DIR)/place/$(DESIGN).odb
 
-.PHONY: synth $(STAGES) ci-flow early check-floorplan check-floorplan-cases check-flow-cases slvt bump-sources model bench model-test xcheck check-cases ir-maps scan-shift layout-picture ci clean
+.PHONY: synth $(STAGES) ci-flow early check-floorplan check-floorplan-cases check-flow-cases slvt bump-sources model bench model-test xcheck check-cases ir-maps scan-shift layout-picture clock-skew-final signoff ci clean
 synth: $(SYNTH_OUT)
 floorplan: pdn
 
@@ -124,6 +127,29 @@ ci-flow: place check-floorplan slvt bump-sources
 early: $(PLACED)
 	signoff run $(SIGNOFF_CFG) --early $(PLACED) 2>&1 | tee $(BUILD_DIR)/place/early.log
 	@tail -1 $(BUILD_DIR)/place/early.log | grep -q "SIGNOFF PARTIAL"
+
+# FULL SIGN-OFF
+# Every level from a clean checkout to GDS, then the sign-off command and the
+# project's own scripts. It runs for hours, outside CI.
+FINAL := $(BUILD_DIR)/final/$(DESIGN).odb
+SIGNOFF_OWN = check-floorplan slvt xcheck scan-shift clock-skew-final ir-maps
+
+clock-skew-final: $(FINAL)
+	@mkdir -p $(CHECKS_DIR)
+	@INPUT=$(abspath $(FINAL)) STAGE_DIR=$(abspath $(CHECKS_DIR))/clock_skew \
+	  $(OPENROAD) scripts/clock_skew.tcl > $(CHECKS_DIR)/clock_skew.log 2>&1; status=$$?; \
+	  grep -e '^slow' -e '^fast' -e '^typical' -e '^skew_ps' -e '^PASS' -e '^FAIL' $(CHECKS_DIR)/clock_skew.log; exit $$status
+
+signoff: $(FINAL)
+	@passed=0; failed=0; \
+	signoff run $(SIGNOFF_CFG) -j $(THREADS) 2>&1 | tee $(BUILD_DIR)/signoff.log; \
+	if tail -1 $(BUILD_DIR)/signoff.log | grep -q "SIGNOFF PASS"; then passed=1; else failed=1; fi; \
+	for target in $(SIGNOFF_OWN); do \
+	  if $(MAKE) --no-print-directory $$target; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "FAILED: make $$target"; fi; \
+	done; \
+	echo "signoff: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
 
 # VERIFICATION
 model:

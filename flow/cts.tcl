@@ -7,7 +7,9 @@ unset_case_analysis [get_ports scan_en]
 # SRAM CLOCK PINS
 # The tree builder would give the SRAMs a macro tree of their own, clocked
 # far ahead of the flops. Their clock pins come off the clock here and go
-# onto the nearest register leaf once the tree stands.
+# back on the register tree once it stands, each through its own buffer fed
+# two levels above the nearest register leaf, so that its 25 fF pin slows no
+# leaf of the flops.
 set sram_clocks {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -57,6 +59,7 @@ proc register_leaves {root} {
   }
   return $pure
 }
+set sram_buffers 0
 foreach entry $sram_clocks {
   lassign $entry iterm root
   lassign [$iterm getAvgXY] found x y
@@ -77,8 +80,24 @@ foreach entry $sram_clocks {
   if {$best eq ""} {
     error "no register leaf under [$root getName] for [[$iterm getInst] getName]"
   }
-  $iterm connect $best
-  puts [format "%s on %s, %.1f um from its driver" [[$iterm getInst] getName] [$best getName] [ord::dbu_to_microns $best_distance]]
+  set feed $best
+  for {set level 0} {$level < 2} {incr level} {
+    foreach load [$feed getITerms] {
+      if {[$load isOutputSignal] && [string match BUF* [[[$load getInst] getMaster] getName]]} {
+        set feed [[[$load getInst] findITerm A] getNet]
+        break
+      }
+    }
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_$primary_vt] "sram_clock_buffer_[incr sram_buffers]"]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set sram_net [odb::dbNet_create $block "sram_clock_$sram_buffers"]
+  $sram_net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $sram_net
+  $iterm connect $sram_net
+  puts [format "%s on %s, two levels above a leaf %.1f um away" [[$iterm getInst] getName] [$feed getName] [ord::dbu_to_microns $best_distance]]
 }
 
 # CONSTRAINTS AFTER THE TREE
@@ -92,7 +111,7 @@ unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 
 # SKEW BALANCING
-# The tree builder leaves the core's sinks about 140 ps apart at the slow
+# The tree builder leaves the core's flops about 140 ps apart at the slow
 # corner, the gated branches against the free one. Each early leaf net gets
 # buffers between its driver and its sinks, the last one of the driver's
 # own size, until every leaf lies within 15 ps of the 98th percentile of
@@ -101,14 +120,11 @@ set_propagated_clock [all_clocks]
 proc leaf_arrivals {clock} {
   set leaves [dict create]
   foreach pin [all_registers -clock $clock -clock_pins] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {[[$inst getMaster] isBlock]} continue
     set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
     set arrival [get_property $pin arrival_max_rise]
-    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-    set iterm [$inst findITerm CLK]
-    if {$iterm eq "NULL"} {
-      set iterm [$inst findITerm clk]
-    }
-    dict lappend ::leaf_sinks $net $iterm
+    dict lappend ::leaf_sinks $net [$inst findITerm CLK]
     if {![dict exists $leaves $net] || $arrival > [dict get $leaves $net]} {
       dict set leaves $net $arrival
     }
@@ -184,12 +200,7 @@ foreach scene {slow fast} {
 # Hold is repaired with a margin at every corner, for the fakeram inputs and
 # for the shift paths, which scan_en leaves open here.
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 15
-detailed_placement
-check_placement
-estimate_parasitics -placement
-repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 15
+repair_timing -hold -hold_margin 10 -max_buffer_percent 30
 detailed_placement
 check_placement
 global_connect
