@@ -2,9 +2,11 @@ Runs
 ====
 
 Every run is of the full design in ``lieksa_rrm``, from the commit named,
-with 8 OpenROAD threads. Slack is at the slow corner in mode ``func`` with
-ideal clocks before the clock tree; hold before the tree is not repaired and
-is shown only for reference.
+with 8 OpenROAD threads. WNS and TNS are setup at the slow corner in mode
+``func``, and hold is the worst hold slack at the fast corner. Clocks are ideal
+before the clock tree, so hold there is shown only for reference. Runs 6 to 8
+ran the stage scripts by hand on the placement of run 5, before they were
+committed in be2c2e3; they have not been rerun from ``make``.
 
 .. list-table::
    :header-rows: 1
@@ -70,9 +72,41 @@ is shown only for reference.
      - 80,381
      - 34,586
 
+   * - 6 scan
+     - be2c2e3
+     - scan insertion
+     - -5.1
+     - -0.065
+     - -12.4
+     - n/a
+     - n/a
+     - 89,269
+     - 36,178
+   * - 7 clock tree and repair
+     - be2c2e3
+     - clock tree
+     - -27.9
+     - -0.028
+     - -47.0
+     - n/a
+     - n/a
+     - 116,156
+     - 38,887
+   * - 8 global route
+     - be2c2e3
+     - global route
+     - -101.4
+     - -15.7
+     - -82.1
+     - 0
+     - not run
+     - 116,156
+     - 38,887
+
 Area is the design area that synthesis or placement reports, SRAMs (22,588 um2) included. Records of the runs that
 decided something:
 
-- :doc:`01-reset-pin-register` (runs 2 and 3)
-- :doc:`02-retry-depth` (runs 1 and 4)
-- :doc:`03-placement-depth24` (run 5)
+- Reset into 20,000 registers (runs 2 and 3)
+- Retry queue depth (runs 1 and 4)
+- Placement at depth 24 (run 5)
+- Scan, clock tree and global route (runs 6 to 8)

@@ -12,8 +12,10 @@ sign-off under a power-virus load.
 ![Placed layout](runs/layout.png)
 
 The block is **not signed off**. It is placed and meets setup at the slow
-corner before the clock tree; scan, clock tree, routing and the full sign-off
-run are still open.
+corner before the clock tree. Scan insertion and the clock tree are built, but
+hold at the fast corner (-82 ps at global route) stops the flow before
+detailed routing, so there is no routed database, GDS or full sign-off run
+yet. Every miss is listed in `signoff/pending`.
 
 ## Targets and results
 
@@ -26,12 +28,15 @@ run are still open.
 | Coverage | 90% of lines and branches | 100% and 99.4% | `make bench`, commit 173962c |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 16 of 20 | `make bench`, commit 173962c |
 | Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | no negative slack | +11.5 ps placed, ideal clocks | run 5, commit e0ffd49 |
-| Hold at SS and FF | no negative slack | not yet measured (no clock tree) | open |
+| Setup after the clock tree | no negative slack | -27.9 ps | run 7, scripts of be2c2e3 |
+| Hold at SS and FF | no negative slack | -47.0 ps (FF) after the tree, -82.1 ps at global route | runs 7 and 8, open |
 | Cells | about 47,000 planned, 94,000 ceiling | 78,963 synthesized, 80,381 placed | runs 4 and 5 |
 | Utilization | 53% routed | 47.7% placed, 51.9% predicted routed | run 5 |
 | Outline | about 1.6:1 | 340.0 x 213.3 um core (1.59) | run 5 |
 | SLVT share | at most 35% of cells | 7.3% synthesized, 3.5% placed | runs 4 and 5 |
-| Clock skew, core domain | within 80 ps | not yet measured | open |
+| Clock skew, core domain | within 80 ps | 96.6 ps slow, 73.1 ps fast, 82.0 ps typical | run 7, `scripts/clock_skew.tcl`, open |
+| Scan | 16 chains, every flop | 16 chains of 1,309 to 1,312 flops on clk and 99 on ring_clk, shift simulation passes | run 6, `make scan-shift` |
+| Equivalence, crossings, gate simulation | signoff checks | pass on the scan netlist | run 6, signoff `--only equiv`, `crossings`, `gatesim` |
 | Static IR drop per rail | 3% at 1.25 times power-virus power (2.4% at it) | not yet measured | open |
 
 The run records are in `runs/`, with the table of runs in `runs/runs.rst`.
@@ -53,6 +58,8 @@ line `ci: N passed, N failed`.
 | `make early` | `signoff run --early` on the placed database |
 | `make model` | the two Murphi models of the ordering and replay protocol (outside CI) |
 | `make xcheck`, `make check-cases` | four-state check; bad-input cases of the own checks |
+| `make final` | the stages after placement: scan, clock tree, routing, final database and GDS |
+| `make signoff` | every stage, then the full `signoff` run and the project's own scripts (hours; outside CI) |
 
 A stage is rerun when the content of its inputs changes. `build/` may be a
 link to a cache folder; nothing under it is committed.
