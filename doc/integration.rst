@@ -163,10 +163,13 @@ interface specification are handed over with the views.
 Open
 ----
 
-- The block has not been synthesized or placed. No timing, area, power or IR
-  figure is measured yet.
-- The core outline is checked again at placement, and the ``clk`` and
-  ``rst_n`` pins move to channel A or B once the sinks are placed.
-- The budgets of ``rst_n``, the ring ports and scan are set with the
-  constraints.
-- The ``make`` target names of the views are fixed with the flow.
+- The block is placed, scanned and has a clock tree, but it is not routed.
+  Hold at the fast corner (-82 ps at global route) stops the flow before
+  detailed routing, so none of the views above exists yet, and no power or IR
+  figure is measured. The run records give the figures so far.
+- ``make final`` writes the GDS, netlist and SDC from the final database. The
+  LEF, Liberty and SPEF views have no ``make`` target yet.
+- The core is 339.98 x 213.30 um and ``clk`` and ``rst_n`` enter at the south
+  mouth of channel B, nearer the clock sinks.
+- ``rst_n`` has 450 ps outside the block, the ring ports 4 ns against
+  ``ring_clk`` (``ring_rst_n`` 400 ps), and scan ports 4 ns in mode ``shift``.
