@@ -73,7 +73,7 @@ VARS_place     = PLACE_DENSITY CLOCK_PERIOD_PS
 
 FILES_place    = flow/constraints/func.sdc flow/checks.tcl
 FILES_scan     = flow/constraints/func.sdc
-FILES_cts      = flow/constraints/func.sdc
+FILES_cts      = flow/constraints/func.sdc flow/scan_chains.tcl
 FILES_route    = flow/constraints/func.sdc
 FILES_final    = flow/constraints/func.sdc flow/constraints/shift.sdc
 
@@ -101,7 +101,7 @@ $(call chain,$(SYNTH_OUT),$(STAGES))
 
 PLACED := $(BUILD_DIR)/place/$(DESIGN).odb
 
-.PHONY: synth $(STAGES) ci-flow early check-floorplan check-floorplan-cases check-flow-cases slvt bump-sources model bench model-test xcheck check-cases ir-maps scan-shift layout-picture clock-skew-final signoff ci clean
+.PHONY: synth $(STAGES) handoff slvt-final check-routed check-routed-cases ci-flow early check-floorplan check-floorplan-cases check-flow-cases slvt bump-sources model bench model-test xcheck check-cases ir-maps scan-shift layout-picture clock-skew-final signoff ci clean
 synth: $(SYNTH_OUT)
 floorplan: pdn
 
@@ -132,7 +132,20 @@ early: $(PLACED)
 # Every level from a clean checkout to GDS, then the sign-off command and the
 # project's own scripts. It runs for hours, outside CI.
 FINAL := $(BUILD_DIR)/final/$(DESIGN).odb
-SIGNOFF_OWN = check-floorplan slvt xcheck scan-shift clock-skew-final ir-maps
+SIGNOFF_OWN = check-floorplan check-routed check-routed-cases slvt slvt-final xcheck scan-shift clock-skew-final ir-maps
+
+slvt-final: $(FINAL)
+	@python3 scripts/vt_share.py --max $(SLVT_MAX_PCT) $(BUILD_DIR)/final/$(DESIGN).v
+
+# The floorplan and scan targets again on the routed design, where the
+# utilization target applies and the chains are stitched.
+check-routed: $(FINAL)
+	@mkdir -p $(CHECKS_DIR)
+	@STAGE_DIR=$(abspath $(CHECKS_DIR)) INPUT=$(abspath $(FINAL)) \
+	  $(OPENROAD) -log $(CHECKS_DIR)/check_routed.log scripts/check_floorplan.tcl
+
+check-routed-cases: $(FINAL)
+	@scripts/check_floorplan_cases.sh $(FINAL) $(CHECKS_DIR)/cases routed
 
 clock-skew-final: $(FINAL)
 	@mkdir -p $(CHECKS_DIR)
@@ -151,6 +164,25 @@ signoff: $(FINAL)
 	echo "signoff: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
+# HAND-OFF VIEWS
+# GDS, abstract LEF, Liberty for each corner, netlist, SPEF and both modes'
+# constraints, from the final database. Each Liberty view is written in a
+# session of its own corner.
+VIEWS_DIR := $(BUILD_DIR)/views
+
+handoff: $(FINAL)
+	@mkdir -p $(VIEWS_DIR)
+	@set -e; for corner in slow fast typical; do \
+	  STAGE_DIR=$(abspath $(VIEWS_DIR)) INPUT=$(abspath $(FINAL)) VIEW=timing VIEW_MODE=func FLOW_CORNERS=$$corner \
+	    $(OPENROAD) flow/views.tcl > $(VIEWS_DIR)/timing_$$corner.log 2>&1 || { tail -20 $(VIEWS_DIR)/timing_$$corner.log; exit 1; }; \
+	done
+	@STAGE_DIR=$(abspath $(VIEWS_DIR)) INPUT=$(abspath $(FINAL)) VIEW=physical VIEW_MODE=func \
+	  $(OPENROAD) flow/views.tcl > $(VIEWS_DIR)/physical.log 2>&1 || { tail -20 $(VIEWS_DIR)/physical.log; exit 1; }
+	@STAGE_DIR=$(abspath $(VIEWS_DIR)) INPUT=$(abspath $(FINAL)) VIEW=constraints VIEW_MODE=shift \
+	  $(OPENROAD) flow/views.tcl > $(VIEWS_DIR)/constraints.log 2>&1 || { tail -20 $(VIEWS_DIR)/constraints.log; exit 1; }
+	@cp $(BUILD_DIR)/final/$(DESIGN).gds $(VIEWS_DIR)/
+	@ls -l $(VIEWS_DIR) | grep -v -e '\.log$$' -e no_driver
+
 # VERIFICATION
 model:
 	$(MAKE) -C model
@@ -163,7 +195,6 @@ model-test:
 
 # OWN CHECKS
 CHECKS_DIR := $(BUILD_DIR)/checks
-SCAN_DIR   := $(BUILD_DIR)/scan
 
 xcheck:
 	@CHECKS_DIR=$(CHECKS_DIR) scripts/xcheck/run.sh
@@ -183,8 +214,9 @@ layout-picture: $(PICTURE_DB)
 	@DB=$(abspath $(PICTURE_DB)) OUT=$(abspath $(CHECKS_DIR))/insts.txt $(OPENROAD) scripts/layout_dump.tcl > $(CHECKS_DIR)/layout_dump.log
 	@python3 scripts/layout_picture.py $(CHECKS_DIR)/insts.txt runs/layout.png "lieksa_rrm, $(notdir $(patsubst %/,%,$(dir $(PICTURE_DB)))) stage"
 
-scan-shift: $(SCAN_DIR)/$(DESIGN).odb
-	@CHECKS_DIR=$(CHECKS_DIR) scripts/scan_shift/run.sh $(SCAN_DIR)/$(DESIGN).v $(SCAN_DIR)/chains.txt
+# The chains are stitched with the clock tree and checked on the final netlist.
+scan-shift: $(FINAL)
+	@CHECKS_DIR=$(CHECKS_DIR) scripts/scan_shift/run.sh $(BUILD_DIR)/final/$(DESIGN).v $(BUILD_DIR)/cts/chains.txt
 
 # Every part runs even after a failure, so that one run shows all misses.
 CI_TARGETS = bench model-test xcheck check-cases ci-flow early check-floorplan-cases check-flow-cases

@@ -20,12 +20,18 @@ foreach inst [$block getInsts] {
 }
 
 # CLOCK TREE
-# Clock wires are estimated on M5, where the tree routes.
+# Clock wires are estimated on M5, where the tree routes, but the router
+# puts leaf nets on the signal layers. Leaf clusters are kept within 25 um
+# so that the estimate still holds for them; clustered by load alone, a leaf
+# spanned 45 um and reached 116 ps of slew after global route. The clock
+# gates form the tree's macro level, kept within 40 um for the same reason.
 set buffers {}
 foreach size {4 8 12} {
   lappend buffers BUFx${size}_ASAP7_75t_$primary_vt
 }
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_$primary_vt -buf_list $buffers -sink_clustering_enable
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_$primary_vt -buf_list $buffers -sink_clustering_enable \
+  -sink_clustering_size 20 -sink_clustering_max_diameter 25 \
+  -macro_clustering_size 4 -macro_clustering_max_diameter 40
 repair_clock_nets
 
 # Leaves reached from the SRAM's own clock net through buffers alone, so that
@@ -114,8 +120,8 @@ set_propagated_clock [all_clocks]
 # The tree builder leaves the core's flops about 140 ps apart at the slow
 # corner, the gated branches against the free one. Each early leaf net gets
 # buffers between its driver and its sinks, the last one of the driver's
-# own size, until every leaf lies within 15 ps of the 98th percentile of
-# the first measure. The first round takes 40 ps a stage, so it falls short
+# own size, until every leaf lies within 15 ps of the latest leaf of the
+# first measure. The first round takes 40 ps a stage, so it falls short
 # rather than overshoots; later rounds add one stage at a time.
 proc leaf_arrivals {clock} {
   set leaves [dict create]
@@ -171,7 +177,7 @@ for {set round 0} {$round < 5} {incr round} {
   set leaves [leaf_arrivals clk]
   set arrivals [lsort -real [dict values $leaves]]
   if {$target eq ""} {
-    set target [lindex $arrivals [expr {int(0.98 * [llength $arrivals])}]]
+    set target [lindex $arrivals end]
   }
   set early 0
   dict for {net arrival} $leaves {
@@ -184,6 +190,11 @@ for {set round 0} {$round < 5} {incr round} {
     $round [llength $arrivals] [lindex $arrivals 0] [lindex $arrivals end] $target $early $balance_buffers]
   if {$early == 0} break
 }
+
+# SCAN CHAINS
+source $::env(FLOW_DIR)/scan_chains.tcl
+estimate_parasitics -placement
+repair_design
 
 detailed_placement
 estimate_parasitics -placement

@@ -216,14 +216,17 @@ proc is_register {inst} {
   return [expr {[string match DFF* $name] || [string match SDF* $name]}]
 }
 # A port's registers are the flops within five cells of its pin: the port
-# buffer, wire buffers, a reset or enable gate, an output inverter.
+# buffer, wire buffers, a reset or enable gate, an output inverter. Buffers
+# and the hold repair's delay cells do not count.
 proc port_registers {bterm} {
   set found {}
   set nets [list [$bterm getNet]]
   set forward [expr {[$bterm getIoType] eq "INPUT"}]
   for {set depth 0} {$depth < 6 && [llength $nets]} {incr depth} {
     set next {}
-    foreach net $nets {
+    while {[llength $nets]} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
       foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
         if {$forward != [$iterm isInputSignal]} continue
@@ -231,10 +234,15 @@ proc port_registers {bterm} {
           lappend found $inst
           continue
         }
+        set free [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
         foreach other [$inst getITerms] {
           if {[$other getNet] eq "NULL" || [$other getNet] eq $net} continue
           if {($forward && [$other isOutputSignal]) || (!$forward && [$other isInputSignal])} {
-            lappend next [$other getNet]
+            if {$free} {
+              lappend nets [$other getNet]
+            } else {
+              lappend next [$other getNet]
+            }
           }
         }
       }
@@ -306,16 +314,108 @@ result routing_layers [expr {$layers_ok && ![llength $high] && $supply_top eq "M
   "signals $::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER), supply straps up to $supply_top[expr {[llength $high] ? ", above M7: [lrange $high 0 4]" : ""}]"
 
 # SCAN CHAINS
-set scan_flops 0
+# Each chain is followed from its scan_in port through buffers and delay
+# cells to an SI pin, then from that flop's QN to the next SI, until it
+# reaches its scan_out port. Every scan flop must lie on exactly one chain,
+# chains 0 to 14 on clk and chain 15 on ring_clk.
+proc through_buffers {net} {
+  set found {}
+  set nets [list $net]
+  set seen [dict create]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {[dict exists $seen $net]} continue
+    dict set seen $net 1
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} {
+        lappend found [list port [$bterm getName]]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+        lappend found [list flop $inst]
+      } elseif {[regexp {^(BUF|HB)} $master]} {
+        set output [$inst findITerm Y]
+        if {[$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
+proc clock_root {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 100} {incr depth} {
+    if {[llength [$net getBTerms]]} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set input [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
+    set net [[$driver findITerm $input] getNet]
+  }
+  return ""
+}
+set scan_flops {}
 foreach inst [$block getInsts] {
   if {[string match SDF* [[$inst getMaster] getName]]} {
-    incr scan_flops
+    lappend scan_flops $inst
   }
 }
-if {$scan_flops == 0} {
-  lappend results [list scan_chains SKIP "no scan flops yet: chains are stitched at scan insertion"]
+if {![llength $scan_flops]} {
+  lappend results [list scan_chains SKIP "no scan flops yet: the chains are stitched after the clock tree"]
 } else {
-  result scan_chains 0 "$scan_flops scan flops found, but this check does not trace chains yet"
+  set on_chain [dict create]
+  set problems {}
+  set lengths {}
+  for {set chain 0} {$chain < 16} {incr chain} {
+    set clock [expr {$chain < 15 ? "clk" : "ring_clk"}]
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set length 0
+    while 1 {
+      set next [through_buffers $net]
+      if {[llength $next] != 1} {
+        lappend problems "chain $chain splits or ends after $length flops ([llength $next] scan loads)"
+        break
+      }
+      lassign [lindex $next 0] kind object
+      if {$kind eq "port"} {
+        if {$object ne "scan_out\[$chain\]"} {
+          lappend problems "chain $chain ends on $object"
+        }
+        break
+      }
+      if {[dict exists $on_chain $object]} {
+        lappend problems "chain $chain meets [$object getName] a second time"
+        break
+      }
+      dict set on_chain $object $chain
+      incr length
+      if {[clock_root $object] ne $clock} {
+        lappend problems "chain $chain holds [$object getName], which is not clocked by $clock"
+      }
+      set net [[$object findITerm QN] getNet]
+    }
+    lappend lengths $length
+  }
+  set off_chain [expr {[llength $scan_flops] - [dict size $on_chain]}]
+  if {$off_chain} {
+    lappend problems "$off_chain scan flops on no chain"
+  }
+  result scan_chains [expr {![llength $problems]}] \
+    "[llength $scan_flops] scan flops, chain lengths [join $lengths {, }][expr {[llength $problems] ? "; [join [lrange $problems 0 3] {; }]" : ""}]"
 }
 
 # VERDICT

@@ -1,9 +1,9 @@
 #!/bin/bash
-# Usage: scripts/scan_shift/run.sh [NETLIST [CHAIN_LIST]]   shifts a pattern through every scan chain in Icarus (default: the scan stage's netlist and chains.txt)
+# Usage: scripts/scan_shift/run.sh [NETLIST [CHAIN_LIST]]   shifts a pattern through every scan chain in Icarus (default: the final netlist and the chains that the clock-tree stage stitched)
 set -euo pipefail
 
-netlist=${1:-build/lieksa_rrm/scan/lieksa_rrm.v}
-chains=${2:-build/lieksa_rrm/scan/chains.txt}
+netlist=${1:-build/lieksa_rrm/final/lieksa_rrm.v}
+chains=${2:-build/lieksa_rrm/cts/chains.txt}
 out=${CHECKS_DIR:-build/checks}/scan_shift
 kit=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog
 
