@@ -342,9 +342,22 @@ Clocking
 --------
 
 - ``clk`` at 1.0 GHz is one tree from its south pin up the channel, on M5 and
-  above. The SRAM clock pins are balanced with the register sinks rather than
-  treated as macro sinks, and each SRAM sees the same clock as its bank read
-  register. The skew target is 80 ps, measured by a project script.
+  above. The clock gates form the tree's upper level, clustered within 40 um,
+  and register leaves hold at most 20 flops within 25 um. The router puts
+  leaf nets on the signal layers, where a wider leaf no longer matches the
+  M5 estimate that the tree is built with.
+- The SRAM clock pins come off the clock before the tree is built, so that
+  the tree builder does not give them a tree of their own. Afterwards each
+  SRAM gets its own buffer, fed two levels above the nearest register leaf.
+- Early leaves are then delayed with buffer chains until every leaf lies
+  within 15 ps of the latest one at the slow corner. The skew target is
+  80 ps, measured by a project script over the register and SRAM clock pins.
+- Hold is repaired after the tree on placement estimates, with a 10 ps
+  margin at the slow and fast corners. Once routed, the leaf nets move hold
+  by up to 60 ps, and the stock repair does not finish on routed parasitics.
+  The route stage therefore gives every endpoint still short of the margin a
+  chain of HB4xp67 delay cells, no longer than the endpoint's setup slack
+  allows, routes again and repairs setup once more.
 - ``ring_clk`` at 100 MHz is asynchronous to ``clk``. It clocks only the ring
   node and has a small tree of its own in the south-west.
 - In mode ``shift`` both clocks run at 100 MHz with ``scan_en`` high.
@@ -375,10 +388,14 @@ Scan
 
 Every flop is a scan flop (SDFH, QN only, and the chains invert). There are 16
 chains. Chains 0 to 14 are on ``clk`` and chain 15 holds the ``ring_clk``
-flops. Chains are stitched by placement, and no chain ends on the first stage
-of a synchronizer. We count about 12,000 flops from the unit list
-*(estimate)*. A ``clk`` chain is then about 800 flops, and a load takes about
-8 us at 100 MHz. A project script simulates a shift through every chain.
+flops. Chains are stitched after the clock tree, by placement within each
+clock leaf. A chain takes the flops of one leaf in nearest-neighbour order and
+then moves to the nearest leaf not yet visited, so that a shift path crosses
+from one leaf to another only between groups. No chain ends on the first stage
+of a synchronizer. The design has 19,747 flops, so a ``clk`` chain holds
+about 1,310 flops and a load takes about 13 us at 100 MHz. A project script
+simulates a shift through every chain, and the floorplan check traces every
+chain on the routed database.
 
 Power grid and IR
 -----------------
@@ -405,9 +422,11 @@ because M5 to M7 carry the buses.
 Vt policy
 ---------
 
-RVT is the default, and flops and clock buffers stay on RVT. LVT and SLVT go
-where timing needs them, mainly the retry pick, the ``rel_tready`` tree and the
-north port paths. SLVT is at most 35% of cells, measured by a project script.
+The first Vt of the flow's list, LVT, gives the flops, clock buffers and
+repair buffers. Synthesis maps logic to LVT, RVT and SLVT at the slow corner,
+and SLVT goes where timing needs it, mainly the retry pick, the
+``rel_tready`` tree and the north port paths. SLVT is at most 35% of cells,
+measured by a project script.
 
 Resets
 ------

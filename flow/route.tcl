@@ -5,11 +5,7 @@ set ::clock_tree_built 1
 read_constraints $::env(FLOW_DIR)/constraints/func.sdc
 unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
-
-# GLOBAL ROUTE
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
-global_route -congestion_iterations 50 -congestion_report_file $stage_dir/congestion.rpt -verbose
-estimate_parasitics -global_routing
 
 proc stage_summary {file} {
   set block [ord::get_db_block]
@@ -40,14 +36,19 @@ proc stage_summary {file} {
   puts $summary [format "utilization_pct %.1f" [expr {100.0 * ($cell_area + $macro_area) / ([$core dx] * [$core dy])}]]
   close $summary
 }
-stage_summary $stage_dir/global_route_before_repair.rpt
 
-# REPAIR ON ROUTED PARASITICS
-# Only the nets that the repair touches are routed again.
+# GLOBAL ROUTE AFTER THE HOLD REPAIR
+# The delay cells and their moves cost up to 107 ps of setup on the bank
+# write paths once routed again, so setup is repaired a second time. In the
+# session that added the delay cells, any repair stops with EST-0104, so
+# this is a stage of its own.
+global_route -congestion_iterations 50 -congestion_report_file $stage_dir/congestion.rpt
+estimate_parasitics -global_routing
+stage_summary $stage_dir/global_route_before_repair.rpt
 global_route -start_incremental
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 10
 detailed_placement
+check_placement
 global_route -end_incremental -congestion_report_file $stage_dir/congestion_repair.rpt
 estimate_parasitics -global_routing
 stage_summary $stage_dir/global_route.rpt

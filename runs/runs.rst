@@ -102,6 +102,36 @@ committed in be2c2e3; they have not been rerun from ``make``.
      - not run
      - 116,156
      - 38,887
+   * - 9 scan by leaf, tree
+     - f22cd61 without the cluster bounds
+     - global route, stopped in hold repair
+     - -204.9
+     - -30.95
+     - -80.8
+     - 0
+     - not run
+     - 117,328
+     - 39,165
+   * - 10 bounded tree clusters
+     - f22cd61
+     - clock tree
+     - 0.0
+     - 0
+     - +9.6
+     - n/a
+     - n/a
+     - 103,375
+     - 37,620
+   * - 11 delay cells at global route
+     - f22cd61 with the first hold script
+     - global route, stopped by the stage gate
+     - -106.7
+     - -1.82
+     - -9.5
+     - 0
+     - not run
+     - 106,415
+     - 37,937
 
 Area is the design area that synthesis or placement reports, SRAMs (22,588 um2) included. Records of the runs that
 decided something:
@@ -110,3 +140,4 @@ decided something:
 - Retry queue depth (runs 1 and 4)
 - Placement at depth 24 (run 5)
 - Scan, clock tree and global route (runs 6 to 8)
+- Scan by clock leaf, bounded clusters and hold at global route (runs 9 to 12)

@@ -1,5 +1,7 @@
 include = "signoff/lieksa_rrm.limits.toml"
 design = "design.json"
+# About 106,000 cells after routing, so every tool gets four times its time-out.
+patience = 4
 
 [files]
 synth = "build/lieksa_rrm/synth/lieksa_rrm.v"

@@ -1,0 +1,99 @@
+Scan by clock leaf, bounded clusters and hold at global route
+===============================================================
+
+Runs 9 to 12 start from the placement of run 5 and change the stages after
+it. They answer the causes found in run 8, where hold repair at global route
+stalled on 5,278 endpoints.
+
+Scan stitched by clock leaf (run 9)
+-----------------------------------
+
+In run 8 most hold misses were shift paths, QN to SI, between flops of
+different clock-gate branches. Scan insertion now only swaps the flops and
+buffers ``scan_en``. The chains are stitched in the clock-tree stage, after the
+tree and the leaf balancing, one clock leaf at a time. The shift simulation
+passed on the tree's netlist (``SCAN PASS: 16 chains shifted, longest 1312``).
+
+The balancing target also moved from the 98th percentile of the leaf arrivals
+to the latest leaf, because the west port registers above the old target set
+the skew. That cost 5,487 balancing buffers against 3,324.
+
+Hold misses before repair at the tree fell from 15,335 endpoints to 7,047,
+but the repair still inserted 17,779 buffers, and global route then showed
+what the tree's estimate had missed:
+
+.. code-block:: text
+
+   slow_max_wns_ps -204.9
+   fast_min_wns_ps -80.8
+   fast_min_tns_ps -34356.7
+   [INFO RSZ-0046] Found 1648 endpoints with hold violations.
+
+Hold repair on the global route's parasitics again made no progress, with or
+without incremental routing, and the run was stopped. The worst endpoint,
+``u_intake.i2_data[102]``, showed the cause. Its capture leaf ran 45 um
+across, from x = 73 um to 118 um, and the router put it on M2 and M3, where
+the tree had estimated M5. Its last wire took 38.6 ps and 116 ps of slew at
+the fast corner, against 5.9 ps in the estimate. Clock nets above the leaves
+do route on M5 to M7.
+
+Bounded clusters (run 10, commit f22cd61)
+-----------------------------------------
+
+The tree now keeps register leaves within 25 um and 20 sinks, and the clock
+gates, which form the tree's upper level, within 40 um (they had been grouped
+across 168 um).
+
+.. list-table::
+   :header-rows: 1
+
+   * - After the tree and repair
+     - Run 9
+     - Run 10
+   * - Setup WNS, slow
+     - +0.2 ps
+     - 0.0 ps
+   * - Hold WNS, fast
+     - -15.5 ps
+     - +9.6 ps
+   * - Leaves, balancing buffers
+     - 2,393, 5,487
+     - 1,032, 3,001
+   * - Clock buffers, hold buffers
+     - 10,260, 17,779
+     - 4,331, 9,749
+   * - Cells
+     - 117,328
+     - 103,375
+   * - Utilization
+     - 54.0%
+     - 51.9%
+
+Hold at global route (runs 11 and 12)
+-------------------------------------
+
+On run 10's tree, global route gave setup -104.5 ps and hold -32.5 ps at the
+fast corner and -52.6 ps at the slow corner. Since the stock hold repair does
+not finish on routed parasitics, the route stage gives each endpoint short of
+a 10 ps margin at either corner a chain of HB4xp67 delay cells (about 30 ps
+each at the fast corner and 65 ps at the slow one), no longer than the
+endpoint's setup slack allows, and routes the design again.
+
+Run 11 did so after one setup repair. Hold came to -9.5 ps fast and -1.6 ps
+slow with 3,003 delay cells on 2,606 endpoints (13 limited by setup), but the
+second route cost the bank write paths their setup again:
+
+.. code-block:: text
+
+   slow_max_wns_ps -106.7
+   fast_min_wns_ps -9.5
+   Error: route.tcl, 133 global route leaves setup at -106.7 ps and hold at -9.5 ps
+
+The worst path runs from ``u_holding.wr_beat[3]`` through the write-data
+select to ``u_holding.g_bank[3].u_sram_low.wdata[125]``, whose gated clock
+arrives 86 ps before the launching flop's. A second setup repair after the
+second route stopped with ``[ERROR EST-0104] inconsistent parasitics state``,
+with incremental routing and without it, in the session that had added the
+delay cells. The delay cells therefore end a stage of their own, ``groute``,
+and the route stage starts a new session from its database: global route,
+setup repair, and then the gate before detailed routing.
