@@ -133,6 +133,8 @@ early: $(PLACED)
 # Every level from a clean checkout to GDS, then the sign-off command and the
 # project's own scripts. It runs for hours, outside CI.
 FINAL := $(BUILD_DIR)/final/$(DESIGN).odb
+# --record renews runs/signoff.csv, which is then committed.
+SIGNOFF_FLAGS ?=
 SIGNOFF_OWN = check-floorplan check-routed check-routed-cases slvt slvt-final xcheck scan-shift clock-skew-final ir-maps
 
 slvt-final: $(FINAL)
@@ -156,7 +158,7 @@ clock-skew-final: $(FINAL)
 
 signoff: $(FINAL)
 	@passed=0; failed=0; \
-	signoff run $(SIGNOFF_CFG) -j $(THREADS) 2>&1 | tee $(BUILD_DIR)/signoff.log; \
+	signoff run $(SIGNOFF_CFG) -j $(THREADS) $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD_DIR)/signoff.log; \
 	if tail -1 $(BUILD_DIR)/signoff.log | grep -q "SIGNOFF PASS"; then passed=1; else failed=1; fi; \
 	for target in $(SIGNOFF_OWN); do \
 	  if $(MAKE) --no-print-directory $$target; then passed=$$((passed + 1)); \

@@ -142,6 +142,19 @@ def main():
         print(f"{net}: worst {worst[2]:.3f}% ({1000 * drop[index]:.2f} mV) at ({worst[0]:.2f}, {worst[1]:.2f}) um, "
               f"mean {drops[:, 2].mean():.3f}%, {len(drops)} pins; {picture} {os.path.getsize(picture)} bytes")
         summary.append(f"{net} {worst[2]:.3f}")
+
+        # SPLIT BY LAYERS (ESTIMATE)
+        # Under a bump the M8 and M9 straps carry almost no drop, so the pin
+        # nearest each bump shows what M7 down to the rails costs; the rest
+        # of the worst drop is spreading in M8 and M9.
+        if net in bumps:
+            centres = np.array(bumps[net])
+            distance = np.abs(drops[:, None, 0] - centres[None, :, 0]) + np.abs(drops[:, None, 1] - centres[None, :, 1])
+            nearest = distance.argmin(axis=0)
+            lower = float(np.median(drops[nearest, 2]))
+            farthest = float(distance[nearest, np.arange(len(centres))].max())
+            print(f"{net}: split estimate, M7 to the rails {lower:.3f}% (median at the pin nearest each of "
+                  f"{len(centres)} bumps, at most {farthest:.1f} um away), spreading in M8 and M9 {worst[2] - lower:.3f}%")
     print("ir_worst_pct " + " ".join(summary))
 
 
