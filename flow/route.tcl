@@ -81,10 +81,13 @@ set markers [regexp -all -line {^\s*violation type} [read $report]]
 close $report
 
 # FILL
-# Every row is filled in the first Vt, decaps first; taps stay.
+# Each Vt has its own implant, so the filler placer needs fillers of every Vt
+# that the rows hold; decaps go first, and taps stay.
 set fillers {}
-foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-  lappend fillers ${cell}_ASAP7_75t_$primary_vt
+foreach vt $::env(VT_LIST) {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fillers ${cell}_ASAP7_75t_[string map {VT ""} $vt]
+  }
 }
 filler_placement $fillers
 global_connect
