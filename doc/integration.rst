@@ -143,17 +143,22 @@ bumps is outside this share and must come from the chip's own budget.
 Hand-off views
 --------------
 
-The views are built by ``make`` from the routed database, outside the
-repository.
+``make handoff`` builds the views from the final database into
+``build/lieksa_rrm/views``, outside the repository. Each Liberty view is
+written in an OpenROAD session with only its own corner loaded, from a copy of
+the ``func`` constraints without ``set_driving_cell``, so that no arc counts
+the clock port's driver.
 
 =========  ============================================================
 View       Contents
 =========  ============================================================
-GDS        Full layout with the SRAM macros
+GDS        Full layout; the SRAMs are empty cells, because the kit's
+           fakeram macros have no layout
 LEF        Abstract with pins, power pins and obstructions
 Liberty    Timing model for each corner (slow, typical, fast)
 Netlist    Final gate-level Verilog with scan chains
-SPEF       Extracted parasitics for each corner
+SPEF       Extracted parasitics; the kit's extraction rules have one
+           model, which serves every corner
 SDC        Constraints for the modes ``func`` and ``shift``
 =========  ============================================================
 
@@ -163,12 +168,15 @@ interface specification are handed over with the views.
 Open
 ----
 
-- The block is placed, scanned and has a clock tree, but it is not routed.
-  Hold at the fast corner (-82 ps at global route) stops the flow before
-  detailed routing, so none of the views above exists yet, and no power or IR
-  figure is measured. The run records give the figures so far.
-- ``make final`` writes the GDS, netlist and SDC from the final database. The
-  LEF, Liberty and SPEF views have no ``make`` target yet.
+- The RTL is frozen at commit 173962c. An RTL change from here on needs a
+  reason from a report, a review or a failing test.
+- The block is routed (run 12), but it is not signed off. The views above
+  come from the final database of that run, and the figures that need it
+  (extracted timing, power, IR, DRC and LVS) come from the full sign-off run,
+  which the run records list.
+- Hold at global route is -9.5 ps at the fast corner and -1.6 ps at the slow
+  one, and the SRAM clock pins arrive about 180 ps before the register leaves,
+  so the 80 ps skew target is missed (run records, runs 10 to 12).
 - The core is 339.98 x 213.30 um and ``clk`` and ``rst_n`` enter at the south
   mouth of channel B, nearer the clock sinks.
 - ``rst_n`` has 450 ps outside the block, the ring ports 4 ns against

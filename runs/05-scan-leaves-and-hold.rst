@@ -97,3 +97,48 @@ with incremental routing and without it, in the session that had added the
 delay cells. The delay cells therefore end a stage of their own, ``groute``,
 and the route stage starts a new session from its database: global route,
 setup repair, and then the gate before detailed routing.
+
+Routed (run 12, commits c81eef0 and 861239d)
+---------------------------------------------
+
+The ``groute`` stage took 471 s and ended with the delay cells of run 11. The
+route stage's new session routed again (no overflow, 17.7% of the resources)
+and repaired setup on 84 endpoints:
+
+.. code-block:: text
+
+   slow_max_wns_ps 0.3
+   slow_min_wns_ps -1.6
+   fast_min_wns_ps -9.5
+   fast_min_tns_ps -259.4
+   cells 106418
+   utilization_pct 52.3
+
+Detailed routing took 2 h 14 min on 8 threads (peak 39.9 GB). It left 30,174
+violations after the first pass, 4,694 after the second and 7 from the fifth
+on, all ``Metal Spacing``, which the remaining iterations to the 64th did not
+clear. The fill after it then stopped:
+
+.. code-block:: text
+
+   [ERROR DPL-0050] No fillers found for RVTN.
+
+Each Vt has its own implant, and the filler list named only LVT cells. With
+fillers of every Vt (commit 861239d), the fill ran on the database saved
+after detailed routing and placed 177,900 fillers, and the stage's input
+stamp was renewed for the fixed script, since the part before the fill is
+unchanged. On placement estimates the routed design reads setup +7.7 ps and
+hold -14.4 ps at the fast corner; the extracted figures come from the final
+stage.
+
+Open after these runs:
+
+- Skew. The leaves lie within 26 ps of each other at the slow corner, but the
+  SRAM clock pins arrive about 180 ps before the latest leaf, so the skew over
+  register and SRAM pins stays far above 80 ps. The SRAM clock nets should
+  join the leaf balancing, with hold buffers at the SRAM inputs.
+- 13 endpoints where the hold delay would break setup were left short.
+- 7 metal-spacing markers after detailed routing.
+- Detailed routing of 106,000 cells takes over two hours, so the route stage
+  should keep its global-route database as a restart point, as ``groute`` now
+  does.

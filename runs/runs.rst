@@ -6,7 +6,10 @@ with 8 OpenROAD threads. WNS and TNS are setup at the slow corner in mode
 ``func``, and hold is the worst hold slack at the fast corner. Clocks are ideal
 before the clock tree, so hold there is shown only for reference. Runs 6 to 8
 ran the stage scripts by hand on the placement of run 5, before they were
-committed in be2c2e3; they have not been rerun from ``make``.
+committed in be2c2e3; they have not been rerun from ``make``. Runs 9 and 11
+ran from ``make`` with the working trees that the commit column describes,
+and run 12's fill was finished on its saved database after a fix to the fill
+(record of runs 9 to 12).
 
 .. list-table::
    :header-rows: 1
@@ -132,6 +135,16 @@ committed in be2c2e3; they have not been rerun from ``make``.
      - not run
      - 106,415
      - 37,937
+   * - 12 routed
+     - 861239d
+     - detailed route and fill
+     - +7.7 (placement estimate)
+     - 0
+     - -14.4 (placement estimate)
+     - 0
+     - 7 router markers
+     - 106,418
+     - 37,939
 
 Area is the design area that synthesis or placement reports, SRAMs (22,588 um2) included. Records of the runs that
 decided something:

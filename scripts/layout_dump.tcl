@@ -9,6 +9,7 @@ foreach inst [$block getInsts] {
   set b [$inst getBBox]
   set kind [expr {[$m isBlock] ? "macro" : "cell"}]
   if {[string match "TAPCELL*" [$m getName]]} { set kind tap }
+  if {[string match "FILLER*" [$m getName]] || [string match "DECAP*" [$m getName]]} { set kind fill }
   puts $out "$kind [$b xMin] [$b yMin] [$b xMax] [$b yMax] [$m getName]"
 }
 close $out

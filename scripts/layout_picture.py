@@ -24,7 +24,7 @@ with open(source) as lines:
     height = float(head[4]) / units
     for number, line in enumerate(lines, 2):
         fields = line.split()
-        if len(fields) != 6 or fields[0] not in ("macro", "cell", "tap"):
+        if len(fields) != 6 or fields[0] not in ("macro", "cell", "tap", "fill"):
             sys.exit(f"{source}:{number}: unparsed line")
         box = [float(value) / units for value in fields[1:5]]
         if fields[0] == "macro":

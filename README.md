@@ -9,13 +9,18 @@ order on a 512-bit AXI4-Stream port. It is one flat ASAP7 block,
 `lieksa_rrm`, at 1.0 GHz with eleven SRAMs, and it is built for static IR-drop
 sign-off under a power-virus load.
 
-![Placed layout](runs/layout.png)
+![Routed layout](runs/layout.png)
 
-The block is **not signed off**. It is placed and meets setup at the slow
-corner before the clock tree. Scan insertion and the clock tree are built, but
-hold at the fast corner (-82 ps at global route) stops the flow before
-detailed routing, so there is no routed database, GDS or full sign-off run
-yet. Every miss is listed in `signoff/pending`.
+The block is **not signed off**. It is routed: the flow runs from RTL through
+scan, clock tree, global route with hold repair, detailed route and fill
+(run 12, commit 861239d). The full `make signoff` from a clean checkout of
+that commit was started after the route and had not reached a verdict when
+these figures were written, so the extracted timing, IR, DRC and LVS figures
+are not in yet. Every miss is listed in `signoff/pending`.
+
+The RTL is frozen at commit 173962c. None of the runs after it, up to the
+routed design of run 12, called for an RTL change. From here on, an RTL change
+needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
@@ -27,16 +32,15 @@ yet. Every miss is listed in `signoff/pending`.
 | Power-virus workload | under 50,000 cycles | 40,293 | bench `workload`, commit 173962c |
 | Coverage | 90% of lines and branches | 100% and 99.4% | `make bench`, commit 173962c |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 16 of 20 | `make bench`, commit 173962c |
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | no negative slack | +11.5 ps placed, ideal clocks | run 5, commit e0ffd49 |
-| Setup after the clock tree | no negative slack | -27.9 ps | run 7, scripts of be2c2e3 |
-| Hold at SS and FF | no negative slack | -47.0 ps (FF) after the tree, -82.1 ps at global route | runs 7 and 8, open |
-| Cells | about 47,000 planned, 94,000 ceiling | 78,963 synthesized, 80,381 placed | runs 4 and 5 |
-| Utilization | 53% routed | 47.7% placed, 51.9% predicted routed | run 5 |
-| Outline | about 1.6:1 | 340.0 x 213.3 um core (1.59) | run 5 |
-| SLVT share | at most 35% of cells | 7.3% synthesized, 3.5% placed | runs 4 and 5 |
-| Clock skew, core domain | within 80 ps | 96.6 ps slow, 73.1 ps fast, 82.0 ps typical | run 7, `scripts/clock_skew.tcl`, open |
-| Scan | 16 chains, every flop | 16 chains of 1,309 to 1,312 flops on clk and 99 on ring_clk, shift simulation passes | run 6, `make scan-shift` |
-| Equivalence, crossings, gate simulation | signoff checks | pass on the scan netlist | run 6, signoff `--only equiv`, `crossings`, `gatesim` |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | no negative slack | +0.3 ps at global route; +7.7 ps routed, placement estimate | run 12 |
+| Hold at SS and FF, 8 ps uncertainty | no negative slack | -9.5 ps FF and -1.6 ps SS at global route; -14.4 ps FF routed, placement estimate | run 12, open |
+| Routing | M1 to M7 for signals, no overflow, clean | no overflow; 7 metal-spacing markers after detailed route | run 12, open |
+| Cells | about 47,000 planned, 94,000 ceiling on the synthesized netlist | 78,952 synthesized; 106,418 routed (8,419 taps, 3,003 hold delay cells), plus 177,900 fillers | runs 4 and 12 |
+| Utilization | 53% routed | 52.3% | run 12, `make check-routed` |
+| Outline | about 1.6:1 | core 339.98 x 213.30 um = 72,519 um2 (1.59), die 344.3 x 217.6 um | run 5 onwards |
+| SLVT share | at most 35% of cells | 7.3% synthesized, 3.1% routed | runs 4 and 12, `scripts/vt_share.py` |
+| Clock skew, core domain | within 80 ps | leaves within 26 ps at SS, but the SRAM clock pins about 180 ps early | run 10, open |
+| Scan | 16 chains, every flop | 16 chains of 1,309 to 1,312 flops on clk and 99 on ring_clk, stitched by clock leaf; shift simulation passes; chains traced on the routed database | runs 9 and 12 |
 | Static IR drop per rail | 3% at 1.25 times power-virus power (2.4% at it) | not yet measured | open |
 
 The run records are in `runs/`, with the table of runs in `runs/runs.rst`.
@@ -60,8 +64,9 @@ slack as run 5.
 | `make early` | `signoff run --early` on the placed database |
 | `make model` | the two Murphi models of the ordering and replay protocol (outside CI) |
 | `make xcheck`, `make check-cases` | four-state check; bad-input cases of the own checks |
-| `make final` | the stages after placement: scan, clock tree, routing, final database and GDS |
-| `make signoff` | every stage, then the full `signoff` run and the project's own scripts (hours; outside CI) |
+| `make final` | the stages after placement: scan, clock tree with chain stitching, global route with hold repair, detailed route, final database and GDS |
+| `make signoff` | every stage, then the full `signoff` run and the project's own scripts: floorplan and scan rules on the placed and routed databases, SLVT share, four-state check, scan shift, clock skew, IR maps (hours; outside CI) |
+| `make handoff` | GDS, abstract LEF, Liberty for each corner, netlist, SPEF and both modes' constraints under `build/lieksa_rrm/views` |
 
 A stage is rerun when the content of its inputs changes. `build/` may be a
 link to a cache folder; nothing under it is committed.
@@ -85,4 +90,3 @@ Icarus Verilog, KLayout, the ASAP7 platform of OpenROAD-flow-scripts at
 | `runs/` | run table, run records and the layout picture |
 | `tests/` | model tests; `tests/cases/` holds the inputs the project writes for its checks |
 
-The RTL is not frozen yet.
