@@ -131,6 +131,24 @@ unchanged. On placement estimates the routed design reads setup +7.7 ps and
 hold -14.4 ps at the fast corner; the extracted figures come from the final
 stage.
 
+The final stage took 157 s; its own extraction read setup -14.2 ps at the
+slow corner and hold -21.2 ps at the fast one. The full ``make signoff`` from
+a clean clone of 861239d then judged the routed design. Equivalence, LVS
+(traced metal, no device deck for the kit), crossings, structure, placement,
+grid, antenna, coverage and the bench passed. Timing and slew did not:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.045926 ns (at least 0), rel_tready to rel_tdata[321]$_DFFE_PP_/D; 210 of 41784 endpoints miss, by 3.11 ns in all
+   fail hold/func/FF: -0.021222 ns (at least 0), u_intake.pin_data[197]$_DFF_P_/QN to u_intake.i1_data[197]$_DFF_P_/D; 148 of 41783 endpoints miss, by 0.9058 ns in all
+   fail hold/func/SS: -0.01932 ns (at least 0), u_intake.pin_data[197]$_DFF_P_/QN to u_intake.i1_data[197]$_DFF_P_/D; 21 of 41783 endpoints miss, by 0.1515 ns in all
+   fail slew/func/SS: 296 pins over; worst _124192_/B 0.4685 ns (at most 0.32), place8862/A 0.4685 ns (at most 0.32)
+
+The project's skew script on the routed database read 136.0 ps at SS, 78.7 ps
+at FF and 99.3 ps at TT, from the clock pin of
+``u_holding.g_bank[0].u_sram_low`` (earliest) to
+``u_releaser.u_crc.data_term[11]`` (latest).
+
 Open after these runs:
 
 - Skew. The leaves lie within 26 ps of each other at the slow corner, but the

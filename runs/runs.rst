@@ -137,10 +137,10 @@ and run 12's fill was finished on its saved database after a fix to the fill
      - 37,937
    * - 12 routed
      - 861239d
-     - detailed route and fill
-     - +7.7 (placement estimate)
-     - 0
-     - -14.4 (placement estimate)
+     - final database and GDS, sign-off timing
+     - -45.9
+     - -3.11
+     - -21.2
      - 0
      - 7 router markers
      - 106,418

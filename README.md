@@ -14,9 +14,10 @@ sign-off under a power-virus load.
 The block is **not signed off**. It is routed: the flow runs from RTL through
 scan, clock tree, global route with hold repair, detailed route and fill
 (run 12, commit 861239d). The full `make signoff` from a clean checkout of
-that commit was started after the route and had not reached a verdict when
-these figures were written, so the extracted timing, IR, DRC and LVS figures
-are not in yet. Every miss is listed in `signoff/pending`.
+that commit had passed equivalence, LVS, crossings and the bench and judged
+timing when these figures were written, but had not reached its verdict, so
+the DRC, power and IR figures are not in yet. Every miss is listed in
+`signoff/pending`.
 
 The RTL is frozen at commit 173962c. None of the runs after it, up to the
 routed design of run 12, called for an RTL change. From here on, an RTL change
@@ -32,15 +33,17 @@ needs a reason from a report, a review or a failing test.
 | Power-virus workload | under 50,000 cycles | 40,293 | bench `workload`, commit 173962c |
 | Coverage | 90% of lines and branches | 100% and 99.4% | `make bench`, commit 173962c |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 16 of 20 | `make bench`, commit 173962c |
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | no negative slack | +0.3 ps at global route; +7.7 ps routed, placement estimate | run 12 |
-| Hold at SS and FF, 8 ps uncertainty | no negative slack | -9.5 ps FF and -1.6 ps SS at global route; -14.4 ps FF routed, placement estimate | run 12, open |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | no negative slack | -45.9 ps, 210 endpoints (rel_tready to rel_tdata[321]); +0.3 ps at global route | full sign-off run on 861239d, run 12 |
+| Hold at SS and FF, 8 ps uncertainty | no negative slack | -21.2 ps at FF (148 endpoints), -19.3 ps at SS (21), u_intake.pin_data to i1_data | full sign-off run on 861239d, open |
 | Routing | M1 to M7 for signals, no overflow, clean | no overflow; 7 metal-spacing markers after detailed route | run 12, open |
 | Cells | about 47,000 planned, 94,000 ceiling on the synthesized netlist | 78,952 synthesized; 106,418 routed (8,419 taps, 3,003 hold delay cells), plus 177,900 fillers | runs 4 and 12 |
 | Utilization | 53% routed | 52.3% | run 12, `make check-routed` |
 | Outline | about 1.6:1 | core 339.98 x 213.30 um = 72,519 um2 (1.59), die 344.3 x 217.6 um | run 5 onwards |
 | SLVT share | at most 35% of cells | 7.3% synthesized, 3.1% routed | runs 4 and 12, `scripts/vt_share.py` |
-| Clock skew, core domain | within 80 ps | leaves within 26 ps at SS, but the SRAM clock pins about 180 ps early | run 10, open |
+| Clock skew, core domain | within 80 ps | 136.0 ps SS, 78.7 ps FF, 99.3 ps TT, set by the SRAM clock pins | run 12, `scripts/clock_skew.tcl`, open |
 | Scan | 16 chains, every flop | 16 chains of 1,309 to 1,312 flops on clk and 99 on ring_clk, stitched by clock leaf; shift simulation passes; chains traced on the routed database | runs 9 and 12 |
+| Slew | at most 320 ps | 296 pins over at SS, worst 468.5 ps | full sign-off run on 861239d, open |
+| Equivalence, LVS, crossings, structure, placement, grid, antenna | signoff checks | pass | full sign-off run on 861239d |
 | Static IR drop per rail | 3% at 1.25 times power-virus power (2.4% at it) | not yet measured | open |
 
 The run records are in `runs/`, with the table of runs in `runs/runs.rst`.
