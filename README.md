@@ -43,8 +43,9 @@ needs a reason from a report, a review or a failing test.
 | Clock skew, core domain | within 80 ps | 136.0 ps SS, 78.7 ps FF, 99.3 ps TT, set by the SRAM clock pins | run 12, `scripts/clock_skew.tcl`, open |
 | Scan | 16 chains, every flop | 16 chains of 1,309 to 1,312 flops on clk and 99 on ring_clk, stitched by clock leaf; shift simulation passes; chains traced on the routed database | runs 9 and 12 |
 | Slew | at most 320 ps | 296 pins over at SS, worst 468.5 ps | full sign-off run on 861239d, open |
-| Equivalence, LVS, crossings, structure, placement, grid, antenna | signoff checks | pass | full sign-off run on 861239d |
-| Static IR drop per rail | 3% at 1.25 times power-virus power (2.4% at it) | not yet measured | open |
+| Equivalence, LVS, crossings, structure, placement, grid, antenna, gate-level simulation, power, constraints | signoff checks | pass | full sign-off run on 861239d |
+| Static IR drop per rail | 3% at 1.25 times power-virus power (2.4% at it) | VDD 3.40%, VSS 2.91%, worst at the north-strip SRAMs | full sign-off run on 861239d, open |
+| Clock slew at register pins | at most 60 ps at TT | 178.9 ps at 21 ring_clk pins | full sign-off run on 861239d, open |
 
 The run records are in `runs/`, with the table of runs in `runs/runs.rst`.
 
