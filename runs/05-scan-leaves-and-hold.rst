@@ -149,6 +149,36 @@ at FF and 99.3 ps at TT, from the clock pin of
 ``u_holding.g_bank[0].u_sram_low`` (earliest) to
 ``u_releaser.u_crc.data_term[11]`` (latest).
 
+The run ended in 2,670 s with ``SIGNOFF FAIL``. Routing, IR, slack, clock
+slew and electrical slew missed their limits; the other failures were rows of
+the pending list, written before the run, for checks that passed (DRC ran on
+154 of the die's 770 windows, and 143,637 markers in rules that stock blocks
+break too were not judged). The recorded figures are in ``runs/signoff.csv``:
+power 129.0 mW with the workload, 886 mm of wire.
+
+.. code-block:: text
+
+   fail drop/VDD: 3.3959 % (at most 2.4), 23.8 mV at u_scheduler.u_descriptors.u_macro (209.914, 175.584)
+   fail drop/VSS: 2.9063 % (at most 2.4), 20.3 mV at u_slots.u_sram_high.u_macro (155.761, 172.896)
+   fail slew/func/TT: 178.92 ps (at most 60), ring_out_data[1]$_SDFF_PN0_/CLK; 21 of 19747 pins over
+   fail rules/Metal_Spacing/M4: 7 in .../routing/violations.txt
+   SIGNOFF FAIL lieksa_rrm (not signed off)
+
+The IR maps (``runs/ir/VDD.png`` and ``VSS.png``, from ``make ir-maps``) show
+that the drop over the standard cells is at most 1.60% on VDD and 1.58% on
+VSS, within the 2.4% limit, and that only the power pins of the three
+north-strip SRAMs exceed it: the descriptor SRAM (3.40% VDD) and both slot
+table SRAMs (3.06% and 2.37% VDD). The bank SRAMs stay under 1.3%. The
+script's split estimate takes the drop at the pin nearest each bump as the
+share of M7 down to the rails, 0.40% on VDD and 0.38% on VSS; the rest of the
+worst figure is the SRAM pins' own connection rather than spreading in M8
+and M9, whose share over the cells is at most about 1.2%.
+
+Of the project's own scripts, the floorplan and chain rules passed on the
+placed and routed databases, SLVT was 3.1% of the routed cells, the
+four-state check and the shift simulation through all 16 chains passed, and
+clock skew failed at 136.0 ps.
+
 Open after these runs:
 
 - Skew. The leaves lie within 26 ps of each other at the slow corner, but the
@@ -156,7 +186,13 @@ Open after these runs:
   register and SRAM pins stays far above 80 ps. The SRAM clock nets should
   join the leaf balancing, with hold buffers at the SRAM inputs.
 - 13 endpoints where the hold delay would break setup were left short.
-- 7 metal-spacing markers after detailed routing.
+- 7 M4 metal-spacing markers beside bank SRAM pins after detailed routing.
+- IR at the three north-strip SRAMs: their grid connection needs more straps
+  and vias over their M4 pins.
+- Setup (-45.9 ps on the ``rel_tready`` fan-out), hold (-21.2 ps in the
+  intake's first stage), 296 pins over the 320 ps slew limit and the
+  ``ring_clk`` tree's clock slew: an ECO stage on the routed database with
+  extracted parasitics.
 - Detailed routing of 106,000 cells takes over two hours, so the route stage
   should keep its global-route database as a restart point, as ``groute`` now
   does.

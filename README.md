@@ -14,10 +14,12 @@ sign-off under a power-virus load.
 The block is **not signed off**. It is routed: the flow runs from RTL through
 scan, clock tree, global route with hold repair, detailed route and fill
 (run 12, commit 861239d). The full `make signoff` from a clean checkout of
-that commit had passed equivalence, LVS, crossings and the bench and judged
-timing when these figures were written, but had not reached its verdict, so
-the DRC, power and IR figures are not in yet. Every miss is listed in
-`signoff/pending`.
+that commit ran to its verdict, SIGNOFF FAIL: routing, IR drop, slack, clock
+slew and electrical slew miss their limits, and several rows of the pending
+list were stale and named checks that passed (the list is now corrected).
+Of the project's own scripts, all passed except clock skew. Every miss is
+listed in `signoff/pending` with its figure, and `runs/signoff.csv` holds the
+run's recorded figures (written by `make signoff SIGNOFF_FLAGS=--record`).
 
 The RTL is frozen at commit 173962c. None of the runs after it, up to the
 routed design of run 12, called for an RTL change. From here on, an RTL change
@@ -43,8 +45,9 @@ needs a reason from a report, a review or a failing test.
 | Clock skew, core domain | within 80 ps | 136.0 ps SS, 78.7 ps FF, 99.3 ps TT, set by the SRAM clock pins | run 12, `scripts/clock_skew.tcl`, open |
 | Scan | 16 chains, every flop | 16 chains of 1,309 to 1,312 flops on clk and 99 on ring_clk, stitched by clock leaf; shift simulation passes; chains traced on the routed database | runs 9 and 12 |
 | Slew | at most 320 ps | 296 pins over at SS, worst 468.5 ps | full sign-off run on 861239d, open |
-| Equivalence, LVS, crossings, structure, placement, grid, antenna, gate-level simulation, power, constraints | signoff checks | pass | full sign-off run on 861239d |
-| Static IR drop per rail | 3% at 1.25 times power-virus power (2.4% at it) | VDD 3.40%, VSS 2.91%, worst at the north-strip SRAMs | full sign-off run on 861239d, open |
+| Equivalence, LVS, DRC (on the 154 of 770 windows that the command draws), crossings, structure, placement, grid, antenna, gate-level simulation, power, constraints, mutants, coverage | signoff checks | pass | full sign-off run on 861239d |
+| Static IR drop per rail | 3% at 1.25 times power-virus power (2.4% at it) | VDD 3.40%, VSS 2.91% at the power pins of the three north-strip SRAMs; standard cells at most 1.60% and 1.58% (maps in `runs/ir/`) | full sign-off run on 861239d, open |
+| Power with the workload | reported | 129.0 mW (SRAMs as their stated figures) | full sign-off run on 861239d |
 | Clock slew at register pins | at most 60 ps at TT | 178.9 ps at 21 ring_clk pins | full sign-off run on 861239d, open |
 
 The run records are in `runs/`, with the table of runs in `runs/runs.rst`.
