@@ -164,6 +164,53 @@ power 129.0 mW with the workload, 886 mm of wire.
    fail rules/Metal_Spacing/M4: 7 in .../routing/violations.txt
    SIGNOFF FAIL lieksa_rrm (not signed off)
 
+Slack by mode and corner in that run (ns; worst paths in
+``runs/worst-paths-run12.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup WNS
+     - Setup endpoints missing, TNS
+     - Hold WNS
+     - Hold endpoints missing, TNS
+   * - func, SS
+     - -0.0459
+     - 210, -3.11
+     - -0.0193
+     - 21, -0.152
+   * - func, TT
+     - +0.0492
+     - 0
+     - -0.0190
+     - 41, -0.257
+   * - func, FF
+     - +0.0907
+     - 0
+     - -0.0212
+     - 148, -0.906
+   * - shift, SS
+     - +0.0331
+     - 0
+     - -0.0193
+     - 21, -0.152
+   * - shift, TT
+     - +0.3120
+     - 0
+     - -0.0190
+     - 41, -0.257
+   * - shift, FF
+     - +0.3740
+     - 0
+     - -0.0212
+     - 148, -0.906
+
+The worst setup path is ``rel_tready`` through its enable tree to
+``rel_tdata[321]``, and the worst hold path runs from ``u_intake.pin_data``
+to ``i1_data``, the intake's first two stages, whose clocks the router moved
+apart after the delay cells were placed.
+
 The IR maps (``runs/ir/VDD.png`` and ``VSS.png``, from ``make ir-maps``) show
 that the drop over the standard cells is at most 1.60% on VDD and 1.58% on
 VSS, within the 2.4% limit, and that only the power pins of the three
