@@ -86,3 +86,11 @@ max = 8
 [[goal]]
 figure = "bench_workload_cycles"
 max = 49999
+
+# OUTLINE
+# Added at RTL freeze: the die that 53% utilization gives for the routed cell
+# and macro area of the frozen RTL (about 37,700 um2 at the first routed
+# design), at 1.6:1, within one point of utilization.
+[[goal]]
+figure = "die_area_um2"
+max = 75000
