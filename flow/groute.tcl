@@ -42,9 +42,13 @@ proc stage_summary {file} {
 }
 stage_summary $stage_dir/global_route_before_repair.rpt
 
-# SETUP REPAIR ON ROUTED PARASITICS
-# Only the nets that the repair touches are routed again.
+# REPAIR ON ROUTED PARASITICS
+# Only the nets that the repair touches are routed again. Routed nets on M2
+# and M3 are slower than the placement estimate, and run 12 left 296 pins over
+# the 320 ps slew limit at SS, so slew and capacitance are repaired here with
+# a 20% margin before setup.
 global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -repair_tns 100
 detailed_placement
 global_route -end_incremental -congestion_report_file $stage_dir/congestion_repair.rpt

@@ -46,6 +46,7 @@ global_route -congestion_iterations 50 -congestion_report_file $stage_dir/conges
 estimate_parasitics -global_routing
 stage_summary $stage_dir/global_route_before_repair.rpt
 global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -repair_tns 100
 detailed_placement
 check_placement
