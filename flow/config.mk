@@ -26,6 +26,11 @@ export WEST_REGION    = 60
 export EAST_REGION    = 48
 export CHANNEL_WIDTH  = 35
 export MACRO_HALO     = 2
+# Cells stay this far from a macro's pin face. The pins stand on every third
+# M4 track (0.144 um) and each needs its stub, a via landing and end-of-line
+# clearance before it turns; 2 um beyond the halo leaves about 40 M5 and 55 M3
+# tracks free of cell pin access, over which the router staggers those turns.
+export MACRO_PIN_KEEPOUT = 4
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export CLOCK_LAYER    = M5

@@ -99,13 +99,82 @@ foreach inst [$block getInsts] {
 # against an SRAM's pins or its supply stripes.
 cut_rows -halo_width_x $::env(MACRO_HALO) -halo_width_y $::env(MACRO_HALO)
 
+# PIN-SIDE KEEP-OUT
+# In front of each macro's pin face the rows are cut MACRO_PIN_KEEPOUT deep,
+# so the router can bring every M4 pin out and turn it before the first cells.
+# The face is the macro edge nearest its signal pins.
+proc pin_face {inst} {
+  set box [$inst getBBox]
+  set x 0
+  set y 0
+  set pins 0
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} || ![llength [[$iterm getMTerm] getMPins]]} continue
+    set pin [$iterm getBBox]
+    set x [expr {$x + ([$pin xMin] + [$pin xMax]) / 2.0}]
+    set y [expr {$y + ([$pin yMin] + [$pin yMax]) / 2.0}]
+    incr pins
+  }
+  set x [expr {$x / $pins}]
+  set y [expr {$y / $pins}]
+  set distances [list west [expr {$x - [$box xMin]}] east [expr {[$box xMax] - $x}] \
+                   south [expr {$y - [$box yMin]}] north [expr {[$box yMax] - $y}]]
+  return [lindex [lsort -real -stride 2 -index 1 $distances] 0]
+}
+
+proc pin_keepout {inst depth halo} {
+  set box [$inst getBBox]
+  switch [pin_face $inst] {
+    west  { return [list [expr {[$box xMin] - $depth}] [expr {[$box yMin] - $halo}] [$box xMin] [expr {[$box yMax] + $halo}]] }
+    east  { return [list [$box xMax] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $depth}] [expr {[$box yMax] + $halo}]] }
+    south { return [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $depth}] [expr {[$box xMax] + $halo}] [$box yMin]] }
+    north { return [list [expr {[$box xMin] - $halo}] [$box yMax] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $depth}]] }
+  }
+}
+
+set pin_depth [ord::microns_to_dbu $::env(MACRO_PIN_KEEPOUT)]
+set halo [ord::microns_to_dbu $::env(MACRO_HALO)]
+set keepouts {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend keepouts [list [$inst getName] [pin_face $inst] {*}[pin_keepout $inst $pin_depth $halo]]
+  }
+}
+
+# A row that crosses a keep-out is split into the whole sites on either side.
+set cut 0
+foreach keepout $keepouts {
+  lassign $keepout name face left bottom right top
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] >= $right || [$box xMax] <= $left || [$box yMin] >= $top || [$box yMax] <= $bottom} continue
+    lassign [$row getOrigin] x y
+    set pitch [$row getSpacing]
+    set west_sites [expr {max(0, ($left - $x) / $pitch)}]
+    set east_start [expr {min([$row getSiteCount], ($right - $x + $pitch - 1) / $pitch)}]
+    set east_sites [expr {[$row getSiteCount] - $east_start}]
+    set row_args [list [$row getSite] [$row getOrient] [$row getDirection]]
+    set row_name [$row getName]
+    odb::dbRow_destroy $row
+    lassign $row_args site orient direction
+    if {$west_sites > 0} {
+      odb::dbRow_create $block ${row_name}_w $site $x $y $orient $direction $west_sites $pitch
+    }
+    if {$east_sites > 0} {
+      odb::dbRow_create $block ${row_name}_e $site [expr {$x + $east_start * $pitch}] $y $orient $direction $east_sites $pitch
+    }
+    incr cut
+  }
+}
+puts "$cut rows cut for the pin-side keep-outs of [llength $keepouts] macros"
+
 set report [open $stage_dir/macros.rpt w]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set box [$inst getBBox]
-    puts $report [format "%-60s %-18s %-3s %8.3f %8.3f %8.3f %8.3f" [$inst getName] [[$inst getMaster] getName] \
+    puts $report [format "%-60s %-18s %-3s %8.3f %8.3f %8.3f %8.3f  pins %s" [$inst getName] [[$inst getMaster] getName] \
       [$inst getOrient] [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
-      [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
+      [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]] [pin_face $inst]]
   }
 }
 close $report

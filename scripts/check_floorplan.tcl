@@ -71,6 +71,60 @@ foreach inst [$block getInsts] {
 result keepout [expr {![llength $intruders]}] \
   "[llength $intruders] cells inside a $::env(MACRO_HALO) um macro halo[expr {[llength $intruders] ? ": [lrange $intruders 0 4]" : ""}]"
 
+# PIN-SIDE KEEP-OUTS
+# In front of a macro's pin face, the edge nearest its signal pins, no cell
+# may sit within MACRO_PIN_KEEPOUT of the edge.
+proc pin_face {inst} {
+  set box [$inst getBBox]
+  set x 0
+  set y 0
+  set pins 0
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} || ![llength [[$iterm getMTerm] getMPins]]} continue
+    set pin [$iterm getBBox]
+    set x [expr {$x + ([$pin xMin] + [$pin xMax]) / 2.0}]
+    set y [expr {$y + ([$pin yMin] + [$pin yMax]) / 2.0}]
+    incr pins
+  }
+  if {!$pins} {
+    return none
+  }
+  set x [expr {$x / $pins}]
+  set y [expr {$y / $pins}]
+  set distances [list west [expr {$x - [$box xMin]}] east [expr {[$box xMax] - $x}] \
+                   south [expr {$y - [$box yMin]}] north [expr {[$box yMax] - $y}]]
+  return [lindex [lsort -real -stride 2 -index 1 $distances] 0]
+}
+set depth [ord::microns_to_dbu $::env(MACRO_PIN_KEEPOUT)]
+set faces {}
+set zones {}
+foreach macro $macros {
+  set box [$macro getBBox]
+  set face [pin_face $macro]
+  lappend faces "[$macro getName] $face"
+  switch $face {
+    west  { lappend zones [list $macro [expr {[$box xMin] - $depth}] [expr {[$box yMin] - $halo}] [$box xMin] [expr {[$box yMax] + $halo}]] }
+    east  { lappend zones [list $macro [$box xMax] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $depth}] [expr {[$box yMax] + $halo}]] }
+    south { lappend zones [list $macro [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $depth}] [expr {[$box xMax] + $halo}] [$box yMin]] }
+    north { lappend zones [list $macro [expr {[$box xMin] - $halo}] [$box yMax] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $depth}]] }
+  }
+}
+set crowding {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+  set box [$inst getBBox]
+  foreach zone $zones {
+    lassign $zone macro left bottom right top
+    if {[$box xMin] < $right && [$box xMax] > $left && [$box yMin] < $top && [$box yMax] > $bottom} {
+      lappend crowding "[$inst getName] at the pins of [$macro getName]"
+      break
+    }
+  }
+}
+result pin_keepout [expr {[llength $zones] == [llength $macros] && [llength $macros] && ![llength $crowding]}] \
+  [format "%d of %d macros with a pin face, %d cells within %s um of it%s" [llength $zones] [llength $macros] \
+    [llength $crowding] $::env(MACRO_PIN_KEEPOUT) [expr {[llength $crowding] ? ": [lrange $crowding 0 4]" : ""}]]
+
 # MACROS
 # Banks by the index in their names: four columns of two, flush with the
 # south core edge, mirrored so that every column's pins face its channel.
