@@ -249,9 +249,27 @@ foreach iterm $enable_loads {
 if {[llength $register_loads] < 200} {
   error "rel_tready: only [llength $register_loads] of [llength $enable_loads] enables within 30 um of the east edge"
 }
-set tree_names {}
+
+# A strong trunk buffer at the centre of the enables takes the tree off the
+# root net, so that repair does not put weak buffers in front of all of it.
+set trunk_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+set trunk [odb::dbInst_create $block $trunk_master rel_tready_tree_0_1]
+set trunk_net [odb::dbNet_create $block rel_tready_tree_0_1]
+set x 0
+set y 0
+foreach iterm $register_loads {
+  lassign [pin_centre $iterm] load_x load_y
+  set x [expr {$x + $load_x}]
+  set y [expr {$y + $load_y}]
+}
+$trunk setLocation [expr {$x / [llength $register_loads] - [$trunk_master getWidth] / 2}] [expr {$y / [llength $register_loads]}]
+$trunk setPlacementStatus PLACED
+[$trunk findITerm A] connect $enable_net
+[$trunk findITerm Y] connect $trunk_net
+
+set tree_names [list rel_tready_tree_0_1]
 set tree_levels [expr {int(ceil(log([llength $register_loads]) / log($fanout)))}]
-grow_tree $enable_net $register_loads $tree_levels 1
+grow_tree $trunk_net $register_loads $tree_levels 1
 
 # The root gate drives six buffers spread over the east edge: its x6 SLVT
 # variant, where the kit has one.
@@ -264,7 +282,7 @@ foreach net $tree_nets {
   $net setDoNotTouch 1
 }
 puts "rel_tready tree: [llength $enable_loads] loads of [$enable_net getName], [llength $enable_buffers] buffers removed,\
-  [llength $tree_names] placed in $tree_levels levels for the [llength $register_loads] within 30 um of the east edge"
+  [llength $tree_names] placed, a trunk and $tree_levels levels, for the [llength $register_loads] within 30 um of the east edge"
 
 # ELECTRICAL REPAIR
 # Every switching port gets its own buffer at the pin.
