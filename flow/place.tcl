@@ -250,6 +250,30 @@ if {[llength $register_loads] < 200} {
   error "rel_tready: only [llength $register_loads] of [llength $enable_loads] enables within 30 um of the east edge"
 }
 
+# Control loads more than 30 um from the root gate get a buffer beside it,
+# so that their wires do not load the root.
+set root_box [$enable_driver getBBox]
+set far_loads {}
+foreach iterm $enable_loads {
+  if {$iterm in $register_loads} continue
+  lassign [pin_centre $iterm] x y
+  if {abs($x - [$root_box xMin]) + abs($y - [$root_box yMin]) > [ord::microns_to_dbu 30]} {
+    lappend far_loads $iterm
+  }
+}
+if {[llength $far_loads]} {
+  set far_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_SL] rel_tready_far_1]
+  set far_net [odb::dbNet_create $block rel_tready_far_1]
+  $far_buffer setLocation [$root_box xMin] [$root_box yMin]
+  $far_buffer setPlacementStatus PLACED
+  [$far_buffer findITerm A] connect $enable_net
+  [$far_buffer findITerm Y] connect $far_net
+  foreach iterm $far_loads {
+    $iterm disconnect
+    $iterm connect $far_net
+  }
+}
+
 # A strong trunk buffer at the centre of the enables takes the tree off the
 # root net, so that repair does not put weak buffers in front of all of it.
 set trunk_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
@@ -282,7 +306,8 @@ foreach net $tree_nets {
   $net setDoNotTouch 1
 }
 puts "rel_tready tree: [llength $enable_loads] loads of [$enable_net getName], [llength $enable_buffers] buffers removed,\
-  [llength $tree_names] placed, a trunk and $tree_levels levels, for the [llength $register_loads] within 30 um of the east edge"
+  [llength $tree_names] placed, a trunk and $tree_levels levels, for the [llength $register_loads] within 30 um of the east edge;\
+  [llength $far_loads] far control loads buffered"
 
 # ELECTRICAL REPAIR
 # Every switching port gets its own buffer at the pin.
