@@ -295,7 +295,7 @@ set tree_names [list rel_tready_tree_0_1]
 set tree_levels [expr {int(ceil(log([llength $register_loads]) / log($fanout)))}]
 grow_tree $trunk_net $register_loads $tree_levels 1
 
-# The root gate drives six buffers spread over the east edge: its x6 SLVT
+# The root gate drives the trunk and the control loads: its x6 SLVT
 # variant, where the kit has one.
 regsub {x[0-9]+(_ASAP7_75t)_[A-Z]+$} [[$enable_driver getMaster] getName] {x6\1_SL} root_name
 if {[[ord::get_db] findMaster $root_name] ne "NULL"} {
