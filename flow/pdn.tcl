@@ -1,6 +1,7 @@
 source $::env(FLOW_DIR)/setup.tcl
 load_stage
 set block [ord::get_db_block]
+set tech [ord::get_db_tech]
 
 # SUPPLIES
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
@@ -32,13 +33,83 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # MACRO GRIDS
-# The SRAM supply stripes are M4; the core M5 straps cross every SRAM and are
-# dropped onto them.
-define_pdn_grid -name sram -voltage_domains CORE -macro -cells $::env(MACROS) \
+# Every SRAM has its supply stripes on M4. Six core M5 straps per net cross a
+# bank SRAM, meet M6 about 15 times along it, and are dropped onto its stripes.
+set bank_srams {}
+set small_srams {}
+foreach name $::env(MACROS) {
+  set master [[ord::get_db] findMaster $name]
+  set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  if {$area < 1000} {
+    lappend small_srams $name
+  } else {
+    lappend bank_srams $name
+  }
+}
+
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells $bank_srams \
   -orient {R0 R180 MX MY} -halo [lrepeat 4 $::env(MACRO_HALO)]
 add_pdn_connect -grid sram -layers {M4 M5}
 
+# The core mesh crosses a slot table or the descriptor SRAM with one to three
+# M5 straps per net, which meet M6 two or three times there. Their whole
+# current then passed a few M5-M6 vias and ran up to 2 um along the 96 nm
+# stripes. Over these SRAMs the core M5 straps give way to the same straps at
+# a fifth of the pitch.
+define_pdn_grid -name small_sram -voltage_domains CORE -macro -cells $small_srams \
+  -orient {R0 R180 MX MY} -halo [lrepeat 4 $::env(MACRO_HALO)]
+add_pdn_stripe -grid small_sram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3 -extend_to_boundary
+add_pdn_connect -grid small_sram -layers {M4 M5}
+add_pdn_connect -grid small_sram -layers {M5 M6}
+
 pdngen
+
+# EDGE VIAS OF THE SMALL SRAMS
+# Where a core M6 strap crosses the edge of a small SRAM, the SRAM's own M5
+# straps end on it and pdngen drops a partial via with square cuts, which the
+# deck rejects (a V5 cut must be as wide as its M6 strap). Those straps are
+# carried across the whole M6 strap and get the full via of their other
+# crossings, so the SRAM keeps that row of connections.
+foreach name {VDD VSS} {
+  set m6_straps {}
+  set full_vias {}
+  set partial_vias {}
+  foreach swire [[$block findNet $name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set via [$box getBlockVia]
+        if {$via eq "NULL" || [[[$via getViaParams] getBottomLayer] getName] ne "M5"} continue
+        set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+        if {[[$via getViaParams] getYCutSize] == [$box getDY]} { ;# cuts span the strap
+          dict set full_vias $centre $via
+        } else {
+          lappend partial_vias [list $swire $box $centre]
+        }
+      } elseif {[[$box getTechLayer] getName] eq "M6"} {
+        lappend m6_straps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  foreach partial $partial_vias {
+    lassign $partial swire box centre
+    set middle [expr {([$box yMin] + [$box yMax]) / 2}]
+    set crossing {}
+    foreach strap $m6_straps {
+      lassign $strap x0 y0 x1 y1
+      if {$x0 <= $centre && $centre <= $x1 && $y0 <= $middle && $middle <= $y1} {
+        set crossing [list $y0 $y1]
+      }
+    }
+    if {$crossing eq "" || ![dict exists $full_vias $centre]} {
+      error "$name: no M6 strap or full via for the partial M5-M6 via at [$box xMin] [$box yMin]"
+    }
+    lassign $crossing bottom top
+    set type [$box getWireShapeType]
+    odb::dbSBox_create $swire [$tech findLayer M5] [$box xMin] $bottom [$box xMax] $top $type
+    odb::dbSBox_destroy $box
+    odb::dbSBox_create $swire [dict get $full_vias $centre] $centre [expr {($bottom + $top) / 2}] $type
+  }
+}
 
 # BUMPS
 # A checkerboard of VDD and VSS bumps, centred on the die. Each bump feeds the
