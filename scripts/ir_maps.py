@@ -34,6 +34,7 @@ def ground_rail(net):
 
 def read_voltages(path):
     points = []
+    names = []
     with open(path, newline="") as stream:
         rows = csv.reader(stream)
         header = next(rows, None)
@@ -47,11 +48,12 @@ def read_voltages(path):
                 if not all(math.isfinite(value) for value in point):
                     raise ValueError("not a finite number")
                 points.append(point)
+                names.append(row[0].replace("\\", ""))
             except ValueError as error:
                 fail(f"{path}:{number}: unparsed line ({error}): {','.join(row)}")
     if not points:
         fail(f"{path}: no voltages")
-    return points
+    return points, names
 
 
 def read_bumps(path):
@@ -127,7 +129,8 @@ def main():
             fail(f"no {path}")
         if args.bumps and net not in bumps:
             fail(f"{args.bumps} lists no bump of {net}")
-        points = np.array(read_voltages(path))
+        points, names = read_voltages(path)
+        points = np.array(points)
         ground = ground_rail(net)
         drop = points[:, 2] if ground else args.supply - points[:, 2]
 
@@ -139,14 +142,26 @@ def main():
         worst = drops[index]
         picture = os.path.join(args.out, f"{net}.png")
         render(net, drops, bumps.get(net, []), picture, worst)
-        print(f"{net}: worst {worst[2]:.3f}% ({1000 * drop[index]:.2f} mV) at ({worst[0]:.2f}, {worst[1]:.2f}) um, "
+        print(f"{net}: worst {worst[2]:.3f}% ({1000 * drop[index]:.2f} mV) at {names[index]} ({worst[0]:.2f}, {worst[1]:.2f}) um, "
               f"mean {drops[:, 2].mean():.3f}%, {len(drops)} pins; {picture} {os.path.getsize(picture)} bytes")
         summary.append(f"{net} {worst[2]:.3f}")
 
+        # WORST INSTANCES
+        # Macro pins and standard cells can differ by a factor of two, so the
+        # few worst instances show which of them sets the figure.
+        listed = []
+        for point in np.argsort(-drops[:, 2]):
+            if names[point] not in listed:
+                listed.append(names[point])
+                print(f"{net}:   {drops[point, 2]:.3f}% {names[point]} ({drops[point, 0]:.2f}, {drops[point, 1]:.2f})")
+            if len(listed) == 5:
+                break
+
         # SPLIT BY LAYERS (ESTIMATE)
         # Under a bump the M8 and M9 straps carry almost no drop, so the pin
-        # nearest each bump shows what M7 down to the rails costs; the rest
-        # of the worst drop is spreading in M8 and M9.
+        # nearest each bump shows what M7 down to the rails costs. The rest
+        # of the worst drop is spreading in M8 and M9, plus the worst pin's
+        # own connection where that pin is a macro's.
         if net in bumps:
             centres = np.array(bumps[net])
             distance = np.abs(drops[:, None, 0] - centres[None, :, 0]) + np.abs(drops[:, None, 1] - centres[None, :, 1])
@@ -154,7 +169,7 @@ def main():
             lower = float(np.median(drops[nearest, 2]))
             farthest = float(distance[nearest, np.arange(len(centres))].max())
             print(f"{net}: split estimate, M7 to the rails {lower:.3f}% (median at the pin nearest each of "
-                  f"{len(centres)} bumps, at most {farthest:.1f} um away), spreading in M8 and M9 {worst[2] - lower:.3f}%")
+                  f"{len(centres)} bumps, at most {farthest:.1f} um away), the rest {worst[2] - lower:.3f}%")
     print("ir_worst_pct " + " ".join(summary))
 
 
