@@ -53,10 +53,9 @@ add_pdn_connect -grid sram -layers {M4 M5}
 
 # The core mesh crosses the SRAMs under 1,000 um2 (the slot tables and the
 # descriptor SRAM) with one to three M5 straps per net, which meet M6 two or
-# three times there. Their whole
-# current then passed a few M5-M6 vias and ran up to 2 um along the 96 nm
-# stripes. Over these SRAMs the core M5 straps give way to the same straps at
-# a fifth of the pitch.
+# three times there. Their whole current then passed a few M5-M6 vias and ran
+# up to 2 um along the 96 nm stripes. Over these SRAMs the core M5 straps give
+# way to the same straps at a fifth of the pitch.
 define_pdn_grid -name small_sram -voltage_domains CORE -macro -cells $small_srams \
   -orient {R0 R180 MX MY} -halo [lrepeat 4 $::env(MACRO_HALO)]
 add_pdn_stripe -grid small_sram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3 -extend_to_boundary
