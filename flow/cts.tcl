@@ -34,76 +34,211 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_$primary_vt -buf_list $buffers -
   -macro_clustering_size 4 -macro_clustering_max_diameter 40
 repair_clock_nets
 
-# Leaves reached from the SRAM's own clock net through buffers alone, so that
-# no clock gate comes between, and that drive no further buffer.
-proc register_leaves {root} {
+# BUILDER'S DELAY BUFFERS
+# The builder puts the clock gates on a tree of their own, apart from the
+# free registers, and then pads both with delaybuf chains to match its own
+# latency estimate of each gated subtree. That estimate misses the gate's
+# delay and the load of small subtrees: on this block the padded tree still
+# spread from 473 to 632 ps at the slow corner, and the latest branches were
+# those that the chains had delayed. The chains come out here, and the tree
+# is balanced below on timed arrivals instead.
+set removed 0
+foreach inst [$block getInsts] {
+  if {![string match delaybuf_* [$inst getName]]} continue
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach load [$output getITerms] {
+    if {[$load getInst] ne $inst} {
+      $load disconnect
+      $load connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  incr removed
+}
+puts "removed $removed delay buffers of the tree builder"
+
+# ROOT BUFFER AT THE PIN
+# The builder puts its root buffer at the centre of the sinks, 130 um from
+# the clk pin, so the port's own driver had the trunk to drive: 160 ps of
+# slew and over 80 ps before the first buffer at the slow corner. A buffer
+# placed at the pin drives the trunk instead.
+set port [$block findBTerm clk]
+set port_net [$port getNet]
+set box [[lindex [$port getBPins] 0] getBBox]
+set root_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_$primary_vt] clock_root_buffer]
+$root_buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+$root_buffer setPlacementStatus PLACED
+set trunk [odb::dbNet_create $block clock_trunk]
+$trunk setSigType CLOCK
+foreach load [$port_net getITerms] {
+  $load disconnect
+  $load connect $trunk
+}
+[$root_buffer findITerm A] connect $port_net
+[$root_buffer findITerm Y] connect $trunk
+
+# TREE QUERIES
+# A node of the tree is a buffer or clock gate on a clock net whose output
+# drives something; anything else on a clock net is a sink or a dummy load.
+proc node_output {iterm} {
+  set inst [$iterm getInst]
+  set master [[$inst getMaster] getName]
+  if {![string match BUF* $master] && ![string match ICG* $master]} {
+    return ""
+  }
+  if {[[$iterm getMTerm] getName] ni {A CLK}} {
+    return ""
+  }
+  foreach pin [$inst getITerms] {
+    if {[$pin isOutputSignal] && [$pin getNet] ne "NULL" && [llength [[$pin getNet] getITerms]] > 1} {
+      return [$pin getNet]
+    }
+  }
+  return ""
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# Leaves reached from the root through buffers alone, so that no clock gate
+# comes between, and that drive register clock pins.
+proc free_leaves {root} {
   set leaves {}
-  set branches [dict create]
   set nets [list $root]
   while {[llength $nets]} {
     set net [lindex $nets 0]
     set nets [lrange $nets 1 end]
+    set registers 0
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[string match BUF* $master]} {
-        if {[[$inst findITerm Y] getNet] ne "NULL"} {
-          lappend nets [[$inst findITerm Y] getNet]
-        }
-        dict set branches $net 1
-      } elseif {[string match SDFH* $master] && $net ni $leaves} {
-        lappend leaves $net
+      set output [node_output $iterm]
+      if {$output ne "" && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        lappend nets $output
+      } elseif {[string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+        set registers 1
       }
     }
-  }
-  set pure {}
-  foreach leaf $leaves {
-    if {![dict exists $branches $leaf]} {
-      lappend pure $leaf
+    if {$registers} {
+      lappend leaves $net
     }
   }
-  return $pure
+  return $leaves
 }
+
+# RING CLOCK LEAVES
+# The builder gives ring_clk no sink clusters, so a leaf of its tree can
+# hold registers from both ends of the ring node: one spanned 140 um and
+# reached 179 ps of clock slew once routed. The registers of each wide leaf
+# are grouped within 20 um, and every group away from the leaf buffer gets a
+# buffer of its own at its centre, fed by the same leaf net.
+proc split_leaf {net reach} {
+  set block [ord::get_db_block]
+  set driver [net_driver $net]
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend sinks [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $iterm $x $y]
+    }
+  }
+  set groups {}
+  foreach sink [lsort -real -index 0 $sinks] {
+    lassign $sink distance iterm x y
+    set placed 0
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+      lassign [lindex $groups $index] seed_x seed_y members
+      if {abs($x - $seed_x) + abs($y - $seed_y) <= $reach} {
+        lset groups $index 2 [concat $members [list [list $iterm $x $y]]]
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} {
+      lappend groups [list $x $y [list [list $iterm $x $y]]]
+    }
+  }
+  set split 0
+  foreach group $groups {
+    lassign $group seed_x seed_y members
+    if {abs($seed_x - $driver_x) + abs($seed_y - $driver_y) <= $reach} continue
+    set sum_x 0
+    set sum_y 0
+    foreach member $members {
+      set sum_x [expr {$sum_x + [lindex $member 1]}]
+      set sum_y [expr {$sum_y + [lindex $member 2]}]
+    }
+    set index [incr ::ring_buffers]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_$::primary_vt] ring_clock_buffer_$index]
+    $buffer setLocation [expr {int($sum_x / [llength $members])}] [expr {int($sum_y / [llength $members])}]
+    $buffer setPlacementStatus PLACED
+    set leaf [odb::dbNet_create $block ring_clock_$index]
+    $leaf setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $leaf
+    foreach member $members {
+      set iterm [lindex $member 0]
+      $iterm disconnect
+      $iterm connect $leaf
+    }
+    incr split
+  }
+  return $split
+}
+set ring_buffers 0
+set reach [expr {20 * [$block getDbUnitsPerMicron]}]
+foreach net [$block getNets] {
+  if {[string match clknet_*ring_clk [$net getName]]} {
+    set split [split_leaf $net $reach]
+    if {$split} {
+      puts "[$net getName]: $split register groups on buffers of their own"
+    }
+  }
+}
+
+# SRAM CLOCK PINS ON THE TREE
+# Each SRAM gets a leaf buffer of its own, fed by the same net as the
+# nearest free register leaf, so that it sits at the level of that leaf and
+# is balanced with the registers below.
+set root [[$block findBTerm clk] getNet]
+set leaves [free_leaves $root]
 set sram_buffers 0
 foreach entry $sram_clocks {
-  lassign $entry iterm root
+  lassign $entry iterm
   lassign [$iterm getAvgXY] found x y
   set best ""
-  foreach leaf [register_leaves $root] {
-    lassign [[lindex [$leaf getITerms] 0] getAvgXY] found leaf_x leaf_y
-    foreach load [$leaf getITerms] {
-      if {[$load isOutputSignal]} {
-        lassign [$load getAvgXY] found leaf_x leaf_y
-      }
-    }
+  foreach leaf $leaves {
+    set driver [net_driver $leaf]
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    lassign [$driver getAvgXY] found leaf_x leaf_y
     set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
     if {$best eq "" || $distance < $best_distance} {
-      set best $leaf
+      set best $driver
       set best_distance $distance
     }
   }
   if {$best eq ""} {
-    error "no register leaf under [$root getName] for [[$iterm getInst] getName]"
+    error "no free register leaf for [[$iterm getInst] getName]"
   }
-  set feed $best
-  for {set level 0} {$level < 2} {incr level} {
-    foreach load [$feed getITerms] {
-      if {[$load isOutputSignal] && [string match BUF* [[[$load getInst] getMaster] getName]]} {
-        set feed [[[$load getInst] findITerm A] getNet]
-        break
-      }
-    }
-  }
+  set parent [[[$best getInst] findITerm A] getNet]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_$primary_vt] "sram_clock_buffer_[incr sram_buffers]"]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   set sram_net [odb::dbNet_create $block "sram_clock_$sram_buffers"]
   $sram_net setSigType CLOCK
-  [$buffer findITerm A] connect $feed
+  [$buffer findITerm A] connect $parent
   [$buffer findITerm Y] connect $sram_net
   $iterm connect $sram_net
-  puts [format "%s on %s, two levels above a leaf %.1f um away" [[$iterm getInst] getName] [$feed getName] [ord::dbu_to_microns $best_distance]]
+  puts [format "%s beside leaf %s on %s, %.1f um away" [[$iterm getInst] getName] [[$best getInst] getName] \
+    [$parent getName] [ord::dbu_to_microns $best_distance]]
 }
 
 # CONSTRAINTS AFTER THE TREE
@@ -117,79 +252,141 @@ unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 
 # SKEW BALANCING
-# The tree builder leaves the core's flops about 140 ps apart at the slow
-# corner, the gated branches against the free one. Each early leaf net gets
-# buffers between its driver and its sinks, the last one of the driver's
-# own size, until every leaf lies within 15 ps of the latest leaf of the
-# first measure. The first round takes 40 ps a stage, so it falls short
-# rather than overshoots; later rounds add one stage at a time.
-proc leaf_arrivals {clock} {
-  set leaves [dict create]
-  foreach pin [all_registers -clock $clock -clock_pins] {
-    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-    if {[[$inst getMaster] isBlock]} continue
-    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
-    set arrival [get_property $pin arrival_max_rise]
-    dict lappend ::leaf_sinks $net [$inst findITerm CLK]
-    if {![dict exists $leaves $net] || $arrival > [dict get $leaves $net]} {
-      dict set leaves $net $arrival
-    }
+# Every sink's arrival is timed at the slow corner and each node of the tree
+# learns the latest arrival below it. Walking down from the root, a node
+# whose whole subtree is early gets its delay once, at its own input, so that
+# one buffer serves a gated subtree or a branch of the free tree rather than
+# each of its leaves. The first round rounds down, so that no branch passes
+# the latest sink, which is the target throughout; later rounds correct by
+# whole stages only.
+proc sink_arrivals {} {
+  set arrivals [dict create]
+  foreach pin [all_registers -clock clk -clock_pins] {
+    dict set arrivals [sta::sta_to_db_pin $pin] [get_property $pin arrival_max_rise]
   }
-  return $leaves
+  return $arrivals
 }
 
-# A leaf net can also feed further buffers of the tree: only its register
-# clock pins move behind the new buffers.
-proc delay_leaf {net stages} {
-  set block [ord::get_db_block]
-  set driver ""
+proc subtree_latest {net} {
+  set latest ""
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
+    if {![$iterm isInputSignal]} continue
+    set output [node_output $iterm]
+    if {$output ne ""} {
+      set arrival [subtree_latest $output]
+      if {$arrival ne ""} {
+        dict set ::node_latest $iterm $arrival
+      }
+    } elseif {[dict exists $::arrivals $iterm]} {
+      set arrival [dict get $::arrivals $iterm]
+    } else {
+      continue
+    }
+    if {$arrival ne "" && ($latest eq "" || $arrival > $latest)} {
+      set latest $arrival
     }
   }
-  lassign [$driver getAvgXY] found x y
-  set chain_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_$::primary_vt]
-  set leaf_master [expr {[string match BUF* [[[$driver getInst] getMaster] getName]] ? [[$driver getInst] getMaster] : $chain_master}]
+  return $latest
+}
+
+# A chain of buffers from the net, the last one sized for the pins that
+# move behind it.
+proc delay_pins {net pins stages reason} {
+  set block [ord::get_db_block]
+  lassign [[lindex $pins 0] getAvgXY] found x y
   set feed $net
   for {set stage 0} {$stage < $stages} {incr stage} {
-    set index [incr ::balance_buffers]
-    set master [expr {$stage == $stages - 1 ? $leaf_master : $chain_master}]
-    set buffer [odb::dbInst_create $block $master clkbal_$index]
+    set size [expr {$stage == $stages - 1 && [llength $pins] > 4 ? 8 : 4}]
+    set master [[ord::get_db] findMaster BUFx${size}_ASAP7_75t_$::primary_vt]
+    set index [incr ::delay_buffers]
+    set buffer [odb::dbInst_create $block $master clock_delay_$index]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $feed
-    set feed [odb::dbNet_create $block clkbal_net_$index]
+    set feed [odb::dbNet_create $block clock_delay_net_$index]
     $feed setSigType CLOCK
     [$buffer findITerm Y] connect $feed
+    lappend ::delay_reasons [list clock_delay_$index $reason]
   }
-  foreach sink [dict get $::leaf_sinks $net] {
-    $sink disconnect
-    $sink connect $feed
+  foreach pin $pins {
+    $pin disconnect
+    $pin connect $feed
   }
 }
-set balance_buffers 0
-set stage_delay 40.0
-set target ""
-for {set round 0} {$round < 5} {incr round} {
-  estimate_parasitics -placement
-  set leaf_sinks [dict create]
-  set leaves [leaf_arrivals clk]
-  set arrivals [lsort -real [dict values $leaves]]
-  if {$target eq ""} {
-    set target [lindex $arrivals end]
+
+proc stages_for {need round} {
+  if {$round == 0} {
+    return [expr {int($need / $::stage_delay)}]
   }
-  set early 0
-  dict for {net arrival} $leaves {
-    if {$target - $arrival > 15} {
-      incr early
-      delay_leaf $net [expr {$round == 0 ? max(1, int(($target - $arrival) / $stage_delay)) : 1}]
+  return [expr {int(round($need / $::stage_delay))}]
+}
+
+# Sinks that hang directly on a branch net, beside further nodes, share one
+# chain of their own when they are early.
+proc balance {net credit round} {
+  set early {}
+  set early_latest ""
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[dict exists $::node_latest $iterm]} {
+      set output [node_output $iterm]
+      set latest [dict get $::node_latest $iterm]
+      set stages [stages_for [expr {$::target - $latest - $credit}] $round]
+      set added $credit
+      if {$stages > 0} {
+        delay_pins $net [list $iterm] $stages [format "round %d: %s, latest sink below it %.1f ps, target %.1f" \
+          $round [[$iterm getInst] getName] $latest $::target]
+        set added [expr {$credit + $stages * $::stage_delay}]
+        incr ::delayed
+      }
+      balance $output $added $round
+    } elseif {[dict exists $::arrivals $iterm]} {
+      set arrival [dict get $::arrivals $iterm]
+      if {[stages_for [expr {$::target - $arrival - $credit}] $round] > 0} {
+        lappend early $iterm
+        if {$early_latest eq "" || $arrival > $early_latest} {
+          set early_latest $arrival
+        }
+      }
     }
   }
-  puts [format "balance round %d: %d leaves from %.1f to %.1f ps, target %.1f, %d delayed, %d buffers" \
-    $round [llength $arrivals] [lindex $arrivals 0] [lindex $arrivals end] $target $early $balance_buffers]
-  if {$early == 0} break
+  if {[llength $early]} {
+    set stages [stages_for [expr {$::target - $early_latest - $credit}] $round]
+    if {$stages > 0} {
+      delay_pins $net $early $stages [format "round %d: %d sinks on %s, latest %.1f ps, target %.1f" \
+        $round [llength $early] [$net getName] $early_latest $::target]
+      incr ::delayed
+    }
+  }
 }
+
+set delay_buffers 0
+set delay_reasons {}
+set stage_delay 25.0
+set target ""
+for {set round 0} {$round < 5} {incr round} {
+  detailed_placement
+  estimate_parasitics -placement
+  set arrivals [sink_arrivals]
+  set node_latest [dict create]
+  set latest [subtree_latest $root]
+  set times [lsort -real [dict values $arrivals]]
+  if {$target eq ""} {
+    set target $latest
+  }
+  set delayed 0
+  if {$round < 4} {
+    balance $root 0.0 $round
+  }
+  puts [format "balance round %d: sinks from %.1f to %.1f ps, target %.1f, %d nodes delayed, %d buffers" \
+    $round [lindex $times 0] [lindex $times end] $target $delayed $delay_buffers]
+  if {$delayed == 0} break
+}
+set reasons [open $stage_dir/clock_delays.rpt w]
+foreach entry $delay_reasons {
+  puts $reasons [join $entry "  "]
+}
+close $reasons
 
 # SCAN CHAINS
 source $::env(FLOW_DIR)/scan_chains.tcl
@@ -242,7 +439,7 @@ foreach inst [$block getInsts] {
   }
   incr cells
   set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight]}]
-  if {[string match clk* [$inst getName]] || [string match delaybuf* [$inst getName]]} {
+  if {[string match clk* [$inst getName]] || [string match clock_delay* [$inst getName]] || [string match sram_clock* [$inst getName]]} {
     incr clock_buffers
   }
 }
