@@ -342,16 +342,26 @@ Clocking
 --------
 
 - ``clk`` at 1.0 GHz is one tree from its south pin up the channel, on M5 and
-  above. The clock gates form the tree's upper level, clustered within 40 um,
-  and register leaves hold at most 20 flops within 25 um. The router puts
-  leaf nets on the signal layers, where a wider leaf no longer matches the
-  M5 estimate that the tree is built with.
+  above. A buffer at the pin drives the trunk to the tree's root. The clock
+  gates form the tree's upper level, clustered within 40 um, and register
+  leaves hold at most 20 flops within 25 um. The router puts leaf nets on
+  the signal layers, where a wider leaf no longer matches the M5 estimate
+  that the tree is built with.
+- The tree builder's own delay chains are taken out. It balances the gated
+  subtrees against the free registers on its own latency estimate, which
+  leaves out the clock gate and the load of small subtrees, so its chains
+  left the tree 160 ps wide at the slow corner.
 - The SRAM clock pins come off the clock before the tree is built, so that
   the tree builder does not give them a tree of their own. Afterwards each
-  SRAM gets its own buffer, fed two levels above the nearest register leaf.
-- Early leaves are then delayed with buffer chains until every leaf lies
-  within 15 ps of the latest one at the slow corner. The skew target is
-  80 ps, measured by a project script over the register and SRAM clock pins.
+  SRAM gets a leaf buffer fed by the same net as the nearest free register
+  leaf, and it is balanced with the registers.
+- The tree is balanced on timed arrivals at the slow corner. Walking down
+  from the root, a branch whose latest sink is early gets its delay once, at
+  its own input, so that one buffer serves a whole gated subtree or branch.
+  The latest sink is the target, and every delay buffer is listed with its
+  branch and reason in the clock stage's ``clock_delays.rpt``. The skew
+  target is 80 ps, measured by a project script over the register and SRAM
+  clock pins.
 - Hold is repaired after the tree on placement estimates, with a 10 ps
   margin at the slow and fast corners. Once routed, the leaf nets move hold
   by up to 60 ps, and the stock repair does not finish on routed parasitics.
@@ -359,7 +369,9 @@ Clocking
   chain of HB4xp67 delay cells, no longer than the endpoint's setup slack
   allows, routes again and repairs setup once more.
 - ``ring_clk`` at 100 MHz is asynchronous to ``clk``. It clocks only the ring
-  node and has a small tree of its own in the south-west.
+  node and has a small tree of its own. The builder makes no sink clusters
+  for it, so the registers of each wide leaf are grouped within 20 um and
+  every group away from the leaf buffer gets a buffer of its own.
 - In mode ``shift`` both clocks run at 100 MHz with ``scan_en`` high.
 
 Clock gates (``rrm_clock_gate``) are placed on each bank's write register and

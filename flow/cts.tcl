@@ -7,9 +7,8 @@ unset_case_analysis [get_ports scan_en]
 # SRAM CLOCK PINS
 # The tree builder would give the SRAMs a macro tree of their own, clocked
 # far ahead of the flops. Their clock pins come off the clock here and go
-# back on the register tree once it stands, each through its own buffer fed
-# two levels above the nearest register leaf, so that its 25 fF pin slows no
-# leaf of the flops.
+# back on the register tree once it stands, each through a leaf buffer of
+# its own, so that its 25 fF pin slows no leaf of the flops.
 set sram_clocks {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -256,9 +255,11 @@ set_propagated_clock [all_clocks]
 # learns the latest arrival below it. Walking down from the root, a node
 # whose whole subtree is early gets its delay once, at its own input, so that
 # one buffer serves a gated subtree or a branch of the free tree rather than
-# each of its leaves. The first round rounds down, so that no branch passes
-# the latest sink, which is the target throughout; later rounds correct by
-# whole stages only.
+# each of its leaves. Stages are always rounded down, so that no branch
+# passes the latest sink, which is the target throughout: with rounding to
+# the nearest stage the latest sink rose by 28 ps over four rounds. A stage
+# that drives a buffer takes about 25 ps at the slow corner, and the last
+# stage before a group of flops about 40 ps.
 proc sink_arrivals {} {
   set arrivals [dict create]
   foreach pin [all_registers -clock clk -clock_pins] {
@@ -314,11 +315,8 @@ proc delay_pins {net pins stages reason} {
   }
 }
 
-proc stages_for {need round} {
-  if {$round == 0} {
-    return [expr {int($need / $::stage_delay)}]
-  }
-  return [expr {int(round($need / $::stage_delay))}]
+proc stages_for {need stage_delay} {
+  return [expr {int($need / $stage_delay)}]
 }
 
 # Sinks that hang directly on a branch net, beside further nodes, share one
@@ -331,7 +329,7 @@ proc balance {net credit round} {
     if {[dict exists $::node_latest $iterm]} {
       set output [node_output $iterm]
       set latest [dict get $::node_latest $iterm]
-      set stages [stages_for [expr {$::target - $latest - $credit}] $round]
+      set stages [stages_for [expr {$::target - $latest - $credit}] $::stage_delay]
       set added $credit
       if {$stages > 0} {
         delay_pins $net [list $iterm] $stages [format "round %d: %s, latest sink below it %.1f ps, target %.1f" \
@@ -342,7 +340,7 @@ proc balance {net credit round} {
       balance $output $added $round
     } elseif {[dict exists $::arrivals $iterm]} {
       set arrival [dict get $::arrivals $iterm]
-      if {[stages_for [expr {$::target - $arrival - $credit}] $round] > 0} {
+      if {[stages_for [expr {$::target - $arrival - $credit}] $::sink_stage_delay] > 0} {
         lappend early $iterm
         if {$early_latest eq "" || $arrival > $early_latest} {
           set early_latest $arrival
@@ -351,7 +349,7 @@ proc balance {net credit round} {
     }
   }
   if {[llength $early]} {
-    set stages [stages_for [expr {$::target - $early_latest - $credit}] $round]
+    set stages [stages_for [expr {$::target - $early_latest - $credit}] $::sink_stage_delay]
     if {$stages > 0} {
       delay_pins $net $early $stages [format "round %d: %d sinks on %s, latest %.1f ps, target %.1f" \
         $round [llength $early] [$net getName] $early_latest $::target]
@@ -363,6 +361,7 @@ proc balance {net credit round} {
 set delay_buffers 0
 set delay_reasons {}
 set stage_delay 25.0
+set sink_stage_delay 40.0
 set target ""
 for {set round 0} {$round < 5} {incr round} {
   detailed_placement
