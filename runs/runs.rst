@@ -9,7 +9,9 @@ ran the stage scripts by hand on the placement of run 5, before they were
 committed in be2c2e3; they have not been rerun from ``make``. Runs 9 and 11
 ran from ``make`` with the working trees that the commit column describes,
 and run 12's fill was finished on its saved database after a fix to the fill
-(record of runs 9 to 12).
+(record of runs 9 to 12). Runs 13 and 14 ran from ``make`` at 4 threads on
+run 12's scan database, and their slack at global route was timed in a
+session that routes the stage's database again.
 
 .. list-table::
    :header-rows: 1
@@ -145,6 +147,26 @@ and run 12's fill was finished on its saved database after a fix to the fill
      - 7 router markers
      - 106,418
      - 37,939
+   * - 13 tree balanced by branch
+     - 3758b53
+     - global route
+     - -86.6
+     - not measured
+     - -21.0
+     - 0
+     - not run
+     - 115,278
+     - 38,398
+   * - 14 branch delays rounded down
+     - eb767b4
+     - global route
+     - -46.9
+     - not measured
+     - -14.1
+     - 0
+     - not run
+     - 111,237
+     - 38,038
 
 Area is the design area that synthesis or placement reports, SRAMs (22,588 um2) included. Records of the runs that
 decided something:
@@ -154,3 +176,4 @@ decided something:
 - Placement at depth 24 (run 5)
 - Scan, clock tree and global route (runs 6 to 8)
 - Scan by clock leaf, bounded clusters and hold at global route (runs 9 to 12)
+- Clock tree balanced by branch (runs 13 and 14)
