@@ -152,8 +152,8 @@ Remaining
 - Hold buffers at the tree went from 9,749 to 16,819. In run 12 the SRAMs
   and the input registers sat on early leaves, which covered the 50 ps hold
   of the SRAM inputs and the input ports' hold against the mean arrival.
-  Balanced, at the tree, 2,209 SRAM inputs and 633 input-port endpoints are
-  short of the 10 ps margin at FF (worst -72.9 and -83.1 ps). The delay
+  On run 13's balanced tree, 2,209 SRAM inputs and 633 input-port endpoints
+  were short of the 10 ps margin at FF (worst -72.9 and -83.1 ps). The delay
   cells on the input paths then cost setup at global route
   (``u_intake.pin_data[4]``, -86.6 ps in run 13).
 - ``ring_clk`` clock slew was not measured after detailed routing.
