@@ -263,6 +263,7 @@ module lieksa_rrm_tb;
   bit current_pass = 1'b0;
   bit filler_enable = 1'b0;
   int in_gap_percent = 0;
+  bit idle_hold = 1'b0;      // idle beats keep the last values instead of random ones
   bit reset_junk = 1'b1;
   int fillers_sent = 0;
   int last_gap_left = 0;
@@ -925,13 +926,15 @@ module lieksa_rrm_tb;
       end
     end else begin
       in_valid <= #(DRIVE_DELAY) 1'b0;
-      in_data <= #(DRIVE_DELAY) random_beat();
-      in_last <= #(DRIVE_DELAY) 1'($urandom);
-      in_seq <= #(DRIVE_DELAY) 16'($urandom);
-      in_die <= #(DRIVE_DELAY) 6'($urandom);
-      in_pass <= #(DRIVE_DELAY) 1'($urandom);
-      in_tag <= #(DRIVE_DELAY) 16'($urandom);
-      in_offset <= #(DRIVE_DELAY) 8'($urandom);
+      if (!idle_hold) begin
+        in_data <= #(DRIVE_DELAY) random_beat();
+        in_last <= #(DRIVE_DELAY) 1'($urandom);
+        in_seq <= #(DRIVE_DELAY) 16'($urandom);
+        in_die <= #(DRIVE_DELAY) 6'($urandom);
+        in_pass <= #(DRIVE_DELAY) 1'($urandom);
+        in_tag <= #(DRIVE_DELAY) 16'($urandom);
+        in_offset <= #(DRIVE_DELAY) 8'($urandom);
+      end
     end
   endtask
 
@@ -1293,24 +1296,34 @@ module lieksa_rrm_tb;
 
   // TEST: WORKLOAD
   // Power virus: both ports at full rate, a quarter of reads failing, rereads back within 500 cycles.
+  // With +load=quiet, the lighter load that the power comparison uses: half as many codewords, intake
+  // idle half the cycles with the bus held, one read in twenty failing and no filler codewords.
   task automatic test_workload();
     int total;
+    int fail_percent;
     longint start;
-    total = 1850;
-    in_gap_percent = 0;
+    string load;
+    load = "virus";
+    void'($value$plusargs("load=%s", load));
+    if (load != "virus" && load != "quiet")
+      fatal($sformatf("unknown load %s", load));
+    total = (load == "quiet") ? 925 : 1850;
+    fail_percent = (load == "quiet") ? 5 : 25;
+    in_gap_percent = (load == "quiet") ? 50 : 0;
+    idle_hold = load == "quiet";
     ready_mode = READY_HIGH;
     busy_min = 4;
     busy_max = 120;
     return_min = 40;
     return_max = 400;
     for (int seq = 0; seq < total; seq++)
-      void'(add_codeword(seq, random_plan(25, 12)));
-    filler_enable = 1'b1;
+      void'(add_codeword(seq, random_plan(fail_percent, 12)));
+    filler_enable = load != "quiet";
     start = cycle;
     wait_released(total, 60000);
     filler_enable = 1'b0;
-    $display("workload: %0d codewords, %0d arrivals, %0d fails, %0d issues, %0d fillers",
-             total, count[ARRIVALS], count[FAILS], count[ISSUES], fillers_sent);
+    $display("workload (%s): %0d codewords, %0d arrivals, %0d fails, %0d issues, %0d fillers",
+             load, total, count[ARRIVALS], count[FAILS], count[ISSUES], fillers_sent);
     $display("FIGURE workload_cycles %0d", cycle - start);
     wait_intake_idle();
     ring_check(ADDR_COUNTERS + ARRIVALS);
