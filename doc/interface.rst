@@ -428,102 +428,216 @@ reset by the ring reset, and answers status 1 while ``rst_n`` is low.
 Register map
 ------------
 
-Registers are 32 bits. Bits not listed read as 0 and ignore writes. Every
-register resets with ``rst_n``.
+The register file runs on ``clk`` and is reached only through the ring node.
+Registers are 32 bits wide and are addressed by the 8-bit address in symbol 2
+of a frame. Bits that no field covers read as 0 and ignore writes, and a
+write always writes the whole register. Every register takes its reset value
+while the core is in reset (``rst_n``). A ring reset leaves them as they are.
 
 .. list-table::
    :header-rows: 1
 
    * - Address
      - Name
+     - Bits
+     - Field
      - Access
      - Reset
      - Description
    * - 0x00
      - ID
+     - 31:0
+     - id
      - RO
      - 0x52524D01
      - Block identifier and version.
    * - 0x01
      - STEP_LIMIT
+     - 3:0
+     - limit
      - RW
      - 8
-     - Bits 3:0. Rereads allowed before a codeword is uncorrectable; 0
-       allows none.
+     - Rereads allowed before a codeword is uncorrectable. A failing
+       arrival whose step count is at or above the limit goes dead, so 0
+       allows none. The limit is read when the first beat of a failing
+       arrival is decided, so a write changes nothing for codewords already
+       waiting or out for reread until their next failing return.
    * - 0x02
      - HOLE_TIMEOUT
+     - 23:0
+     - timeout
      - RW
      - 200000
-     - Bits 23:0. Hole timer limit in ``clk`` cycles. 0 is treated as 1.
+     - Hole timer limit in ``clk`` cycles. The head times out at the end of
+       the limit-th cycle of a hole, and limits 0, 1 and 2 all act at the end
+       of the second. The timer compares its count with the limit in every
+       cycle from the second cycle after a write, so a limit written below
+       the running count times the head out on the third ``clk`` edge after
+       the write.
    * - 0x03
      - ERROR_INJECT
+     - 0
+     - arm
      - RW
      - 0
-     - Bit 0 arms a single bit flip, bits 4:1 select the beat and bits 13:5
-       the bit. The flip is applied to the first passing codeword accepted
-       after the write, after its intake CRC is computed, and bit 0 clears
-       when that codeword's first beat is accepted.
+     - Arms one bit flip. Arm is sampled two cycles after the first beat of
+       every accepted passing codeword is taken on the port, and the first
+       such codeword that finds it set gets the flip, after its intake CRC
+       is computed, so that it leaves with ``crc_error`` set. The block
+       clears arm two cycles after sampling it. Writing 0 disarms.
+   * -
+     -
+     - 4:1
+     - beat
+     - RW
+     - 0
+     - Beat of the codeword that is flipped (0 to 15).
+   * -
+     -
+     - 13:5
+     - bit
+     - RW
+     - 0
+     - Bit of that beat that is flipped (0 to 511).
    * - 0x04
      - HEAD
+     - 15:0
+     - head
      - RO
      - 0
-     - Bits 15:0, the head sequence number.
-   * - 0x10 to 0x1F
-     - POLICY0 to POLICY15
+     - Sequence number of the next codeword to be released.
+   * - 0x10 + n
+     - POLICYn (n = 0 to 15)
+     - 7:0
+     - vref
      - RW
-     - see below
-     - Bits 7:0 vref, bits 9:8 mode, for reread n + 1 at address 0x10 + n.
-       POLICY15 is storage only, since at most 15 rereads are allowed.
+     - 8 * (n + 1)
+     - Read-voltage offset sent on ``chn_issue_vref`` with reread n + 1.
+   * -
+     -
+     - 9:8
+     - mode
+     - RW
+     - 0 for n < 4, 1 for n = 4 and 5, 2 for n > 5
+     - Sent on ``chn_issue_mode`` with reread n + 1. Value 3 is passed
+       through unchanged. POLICY15 is storage only, because at most 15
+       rereads are allowed.
    * - 0x20
      - ARRIVALS
+     - 31:0
+     - count
      - RO
      - 0
      - Codewords accepted, first reads and rereads.
    * - 0x21
      - FAILS
+     - 31:0
+     - count
      - RO
      - 0
      - Accepted codewords with ``in_pass`` = 0.
    * - 0x22
      - ISSUES
+     - 31:0
+     - count
      - RO
      - 0
      - Retry issues sent.
    * - 0x23
      - RELEASES
+     - 31:0
+     - count
      - RO
      - 0
      - Codewords released (tlast accepted).
    * - 0x24
      - UNCORRECTABLE
+     - 31:0
+     - count
      - RO
      - 0
      - Codewords released with ``uncorrectable``.
    * - 0x25
      - TIMEOUTS
+     - 31:0
+     - count
      - RO
      - 0
      - Codewords released with ``timeout``.
    * - 0x26
      - CRC_ERRORS
+     - 31:0
+     - count
      - RO
      - 0
      - Codewords released with ``crc_error``.
    * - 0x27
      - DROPS
+     - 31:0
+     - count
      - RO
      - 0
      - Arrivals dropped (outside the window or not expected).
    * - 0x28
      - PROTOCOL_ERRORS
+     - 31:0
+     - count
      - RO
      - 0
-     - Misplaced or missing ``in_last``.
+     - Beats with a misplaced or missing ``in_last``.
 
-Counters saturate at 0xFFFFFFFF and are not cleared by a read. A read of an
-unmapped address returns 0 with status 2. The default
-policy entry n has vref ``8 * (n + 1)``, and mode 0 for n below 4, mode 1 for n
-of 4 and 5, and mode 2 above.
+Counters count one event per cycle at most, saturate at 0xFFFFFFFF, and are
+cleared only by a core reset. No read has a side effect.
+
+Every other address (0x05 to 0x0F and 0x29 to 0xFF) is unmapped. A read of an
+unmapped address returns 0 with status 2. A write to an unmapped address or to
+an RO register writes nothing and returns status 2. While the core is in
+reset, every access returns status 1 and nothing is written.
+
+An access is executed on one ``clk`` edge, on which the read value is sampled
+or the write takes effect. Because the request passes a two-flop synchronizer,
+that is the third or fourth ``clk`` edge after the ``ring_clk`` edge that takes
+the last symbol of the request. A write has therefore taken effect before its
+response frame leaves the node. The response to a read carries the
+value sampled in that cycle, or 0 with status 1 or 2. The response to a write
+echoes the 32 bits of write data with any status. If a ring reset cuts the
+handshake after the core has executed a write, the write stands while its
+response is lost. A frame sent again then writes the same value again, and for
+ERROR_INJECT with arm set it arms a second flip once the first has been used.
+
+Ring accesses that meet core updates of the same register in one cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Core update
+     - Outcome
+   * - ERROR_INJECT
+     - the block clears arm after sampling it
+     - the ring write wins: the register takes the written value, and arm
+       stays 1 if the write sets it. A write one edge earlier, between the
+       sampling and the clear, keeps its beat and bit but loses its arm,
+       and no flip follows from it.
+   * - HEAD
+     - the head advances on an accepted tlast
+     - the read returns the value before the advance
+   * - Counters
+     - increment
+     - the read returns the value before the increment
+   * - POLICYn
+     - an issue loads the entry into ``chn_issue_vref`` and
+       ``chn_issue_mode``
+     - the issue carries the entry before the write
+   * - STEP_LIMIT, HOLE_TIMEOUT
+     - the step decision of a failing arrival, the hole timer
+     - both use the value before the write
+   * - Any register
+     - core reset
+     - the reset wins, nothing is written and the response has status 1
+
+ID, STEP_LIMIT, HOLE_TIMEOUT and POLICYn are changed by nothing but ring
+writes and the core reset.
 
 Where requests meet
 -------------------
