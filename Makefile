@@ -102,7 +102,7 @@ $(call chain,$(SYNTH_OUT),$(STAGES))
 
 PLACED := $(BUILD_DIR)/place/$(DESIGN).odb
 
-.PHONY: synth $(STAGES) handoff slvt-final check-routed check-routed-cases ci-flow early check-floorplan check-floorplan-cases check-flow-cases slvt bump-sources model bench model-test xcheck check-cases ir-maps scan-shift layout-picture clock-skew-final signoff ci clean
+.PHONY: synth $(STAGES) handoff check-views check-views-cases slvt-final check-routed check-routed-cases ci-flow early check-floorplan check-floorplan-cases check-flow-cases slvt bump-sources model bench model-test xcheck check-cases ir-maps scan-shift layout-picture clock-skew-final signoff ci clean
 synth: $(SYNTH_OUT)
 floorplan: pdn
 
@@ -167,24 +167,49 @@ signoff: $(FINAL)
 	echo "signoff: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# HAND-OFF VIEWS
-# GDS, abstract LEF, Liberty for each corner, netlist, SPEF and both modes'
-# constraints, from the final database. Each Liberty view is written in a
-# session of its own corner.
-VIEWS_DIR := $(BUILD_DIR)/views
+# HAND-OFF
+# Everything chip integration receives, in one folder: the final database and
+# GDS, the views written from them, the power-virus activity and IR maps of a
+# sign-off run with the workload, and a manifest. The final database is read
+# as it is and never rebuilt from here, so run 'make final' first.
+HANDOFF_DIR    := $(BUILD_DIR)/handoff
+HANDOFF_LOGS   := $(HANDOFF_DIR)/logs
+VIEW_CORNERS   := slow typical fast
+VIEW_MODES     := func shift
+# The sign-off run whose workload activity and drop are handed over
+POWER_RUN      ?= build/signoff/$(DESIGN)
+# The commit that built the final database, when it is not this checkout's
+DATABASE_COMMIT ?= $(shell git rev-parse --short HEAD)
 
-handoff: $(FINAL)
-	@mkdir -p $(VIEWS_DIR)
-	@set -e; for corner in slow fast typical; do \
-	  STAGE_DIR=$(abspath $(VIEWS_DIR)) INPUT=$(abspath $(FINAL)) VIEW=timing VIEW_MODE=func FLOW_CORNERS=$$corner \
-	    $(OPENROAD) flow/views.tcl > $(VIEWS_DIR)/timing_$$corner.log 2>&1 || { tail -20 $(VIEWS_DIR)/timing_$$corner.log; exit 1; }; \
-	done
-	@STAGE_DIR=$(abspath $(VIEWS_DIR)) INPUT=$(abspath $(FINAL)) VIEW=physical VIEW_MODE=func \
-	  $(OPENROAD) flow/views.tcl > $(VIEWS_DIR)/physical.log 2>&1 || { tail -20 $(VIEWS_DIR)/physical.log; exit 1; }
-	@STAGE_DIR=$(abspath $(VIEWS_DIR)) INPUT=$(abspath $(FINAL)) VIEW=constraints VIEW_MODE=shift \
-	  $(OPENROAD) flow/views.tcl > $(VIEWS_DIR)/constraints.log 2>&1 || { tail -20 $(VIEWS_DIR)/constraints.log; exit 1; }
-	@cp $(BUILD_DIR)/final/$(DESIGN).gds $(VIEWS_DIR)/
-	@ls -l $(VIEWS_DIR) | grep -v -e '\.log$$' -e no_driver
+PYTHON_EXE     ?= python3
+
+# $(call view_session,LOG NAME,SETTINGS)
+view_session = STAGE_DIR=$(abspath $(HANDOFF_DIR)) INPUT=$(abspath $(FINAL)) $(2) \
+  $(OPENROAD) flow/views.tcl > $(HANDOFF_LOGS)/$(1).log 2>&1 || { tail -20 $(HANDOFF_LOGS)/$(1).log; exit 1; }
+
+handoff:
+	@for file in $(FINAL) $(BUILD_DIR)/final/$(DESIGN).gds $(BUILD_DIR)/pdn/bumps.txt $(POWER_RUN)/report.json $(POWER_RUN)/activity/activity.tcl \
+	  $(POWER_RUN)/ir/VDD.voltage.csv $(POWER_RUN)/ir/VSS.voltage.csv; do \
+	  [ -f $$file ] || { echo "handoff: no $$file"; exit 1; }; done
+	@rm -rf $(HANDOFF_DIR)
+	@mkdir -p $(HANDOFF_LOGS)
+	@cp $(FINAL) $(BUILD_DIR)/final/$(DESIGN).gds $(HANDOFF_DIR)/
+	@$(call view_session,physical,VIEW=physical VIEW_MODE=func)
+	@for corner in $(VIEW_CORNERS); do \
+	  $(call view_session,timing_$$corner,VIEW=timing VIEW_MODE=func FLOW_CORNERS=$$corner); done
+	@for mode in $(VIEW_MODES); do \
+	  $(call view_session,constraints_$$mode,VIEW=constraints VIEW_MODE=$$mode); done
+	@mv $(HANDOFF_DIR)/func.no_driver.sdc $(HANDOFF_LOGS)/
+	@cp $(POWER_RUN)/activity/activity.tcl $(HANDOFF_DIR)/$(DESIGN)_workload_activity.tcl
+	@python3 scripts/ir_maps.py --bumps $(BUILD_DIR)/pdn/bumps.txt --out $(HANDOFF_DIR)/ir $(POWER_RUN)/ir > $(HANDOFF_LOGS)/ir_maps.log \
+	  || { cat $(HANDOFF_LOGS)/ir_maps.log; exit 1; }
+	@python3 scripts/manifest.py --database-commit $(DATABASE_COMMIT) --power-report $(POWER_RUN)/report.json $(HANDOFF_DIR)
+
+check-views:
+	@$(PYTHON_EXE) scripts/check_views.py --limits signoff/$(DESIGN).limits.toml --interface doc/interface.rst $(HANDOFF_DIR)
+
+check-views-cases:
+	@scripts/check_views_cases.sh $(HANDOFF_DIR) $(CHECKS_DIR)/views_cases
 
 # VERIFICATION
 model:
