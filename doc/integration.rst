@@ -1,89 +1,214 @@
 Lieksa-RRM integration notes
 ============================
 
-Lieksa-RRM is placed once in the controller, between the LDPC hard-decoder
-cluster on its west edge, the host DMA on its east edge and the channel
-sequencers on its north edge. The register ring, the clocks, the resets and
-scan enter on the south edge. The Lieksa-RRM interface specification fixes
-every port and register. These notes give what the neighbours and the chip
-must provide.
+Lieksa-RRM is placed once in the controller as a hard block, ``lieksa_rrm``.
+The LDPC hard-decoder cluster sits on its west edge, the host DMA and the
+command splitter's credit return on its east edge, and the channel sequencers
+on its north edge. The register ring, the clocks, the resets and scan enter on
+the south edge. The ports and registers are fixed in the Lieksa-RRM interface
+specification. These notes give what the chip must provide around the block,
+and what is still open.
 
-Ports and budgets
+The block is not signed off. Every figure below comes from the routed design
+of run 12 (commit 861239d), and the hand-off views listed at the end were
+written from that database. The open items are listed with their figures.
+
+Outline and pins
+----------------
+
+The block is a rectangle of 344.304 x 217.620 um (74,927 um2), long east-west,
+with its origin at the lower left corner. Its core is 339.98 x 213.30 um.
+Signals use M1 to M7. M8 and M9 are the block's power grid over its whole
+area, so the chip routes no signal across the block.
+
+Pins lie on the die edge, on M4 on the west and east edges and on M5 on the
+north and south edges. The abstract LEF gives every pin's exact place.
+
+=====  ====  ========================================  ==========================
+Edge   Pins  Ports                                     Place along the edge (um)
+=====  ====  ========================================  ==========================
+west   562   ``in_*``                                  ``in_data`` over y 2.4 to
+                                                       215.3, sideband at y 99.5
+                                                       to 118.1
+east   579   ``rel_*``, ``cred_*``                     ``rel_tdata`` over y 2.4
+                                                       to 215.3, the rest at y
+                                                       96.6 to 121.0
+north  121   ``chn_*``                                 x 129.4 to 230.0
+south  55    ``ring_*``, ``scan_*``, ``clk``,          ring and ``ring_clk`` at x
+             ``rst_n``                                 5.7 to 69.2, ``scan_en``
+                                                       at 72.5, ``clk`` and
+                                                       ``rst_n`` at 230.5,
+                                                       ``scan_in`` and
+                                                       ``scan_out`` at 286.1 to
+                                                       339.4
+=====  ====  ========================================  ==========================
+
+``clk`` and ``rst_n`` enter side by side at the south mouth of bank channel B,
+nearest the clock sinks. The chip's clock route should arrive there.
+
+Supply and bumps
+----------------
+
+The block has one supply, VDD and VSS at 0.7 V, with no level shifter or
+power switch. Its M9 straps are the supply pins in the abstract LEF.
+
+- Bumps sit on a 50 um grid in x and y, checkerboard VDD and VSS, centred on
+  the block, with 16 um pads on the M9 straps. The chip's bump map must keep
+  this grid over the block: the static IR figures below assume 54 VDD and 49
+  VSS feed points, three on the straps under each pad.
+- The IR drops of the levels add. The specification allows 3% per rail at
+  1.25 times the power-virus power, from the bumps to the cell rails, which
+  is 2.4% at the power-virus power. Drop in the package and above the bumps
+  must come from the chip's own budget.
+
+Clocks and resets
 -----------------
 
-Budgets are the delay outside the block, counted from the mean clock arrival
-at the block's port registers. The chip drives each input through the
-equivalent of a ``BUFx2_ASAP7_75t_R`` and loads each output with 10 fF.
+========================  ==========================================================
+Port                      Requirement
+========================  ==========================================================
+``clk``                   1.0 GHz in mode ``func``, 100 MHz in mode ``shift``
+``ring_clk``              100 MHz, asynchronous to ``clk``, in both modes
+``rst_n``                 Active low, synchronous to ``clk``, driven within 450 ps
+                          of the mean clock arrival at the block's registers
+``ring_rst_n``            Active low, synchronous to ``ring_clk``, driven within
+                          400 ps of its edge, because it also enters the ``clk``
+                          domain through a synchronizer
+========================  ==========================================================
 
-=====  ================================  ====  ==================================
-Edge   Ports                             Pins  Budget outside the block
-=====  ================================  ====  ==================================
-west   ``in_*``                          562   450 ps in, 450 ps out
-east   ``rel_*``                         562   450 ps in, 450 ps out
-east   ``cred_*``                        17    450 ps out
-north  ``chn_*``                         121   650 ps in, 650 ps out
-south  ``ring_*``                        20    on ``ring_clk``, set in the block's
-                                                 constraints
-south  ``scan_*``                        33    shift mode only
-south  ``clk``, ``rst_n``                2     clock and reset
-=====  ================================  ====  ==================================
+Each reset may be asserted alone, in any traffic, and each acts on its own
+domain only.
 
-Every input is registered at its pin and every output is a register, except
-``rel_tready``. That input enables the block's output registers in the cycle
-it arrives, and it should come straight from a DMA register near the east
-edge. The north budget is large because the sequencers sit at the far channel
-edge with no room for repeater flops. The chip route must fit in 650 ps
-without them.
+- Core reset alone. ``rst_n`` is registered at its pin, so the reset acts from
+  the second ``clk`` edge that samples it low, and a transfer on the first such
+  edge is taken and then lost. From then on ``in_ready``, ``rel_tvalid``,
+  ``cred_valid`` and ``chn_issue_valid`` are low, and the inputs of the west,
+  east and north ports are ignored. The ring keeps running: frames for other
+  nodes are forwarded, and a frame for this block is answered with status 1.
+  Every register returns to its reset value, every held codeword is lost and
+  the sequence window restarts at 0. ``in_ready`` is high from the second edge
+  that samples ``rst_n`` high, and beats are taken from the edge after it.
+- Before ``rst_n`` is released, the command splitter, the decoder cluster and
+  the sequencers must discard all work from before the reset, rereads in
+  flight included. The block cannot recognize old work, because an old
+  sequence number can fall inside the new window.
+- The DMA must discard a codeword that has no accepted tlast beat when
+  ``rst_n`` falls.
+- Ring reset alone. ``ring_rst_n`` acts from the first ``ring_clk`` edge that
+  samples it low. ``ring_out_valid`` is low, and symbols arriving on the ring
+  are dropped, not forwarded, so the ring is broken at this node while the
+  reset lasts. A frame in flight is lost and the ring master sends it again.
+  Codeword traffic and the registers are not affected. A frame may start on
+  the first ``ring_clk`` edge after the release.
 
-Decoder cluster and command splitter
-------------------------------------
+Port budgets by mode
+--------------------
 
-- A codeword is exactly 16 beats of 512 bits with ``in_last`` on beat 15.
-  Beats of one codeword may have gaps but never interleave with another.
-  ``in_seq``, ``in_die``, ``in_pass``, ``in_tag`` and ``in_offset`` are
-  sampled on the first beat.
-- The splitter keeps at most 64 sequence numbers outstanding. It spends a
-  credit for each codeword and gets it back on ``cred_valid`` with
-  ``cred_seq``. Sequence numbers are 16 bits and count up by one per
-  codeword.
-- A reread returns through the decoder cluster as an ordinary codeword with
-  the same ``in_seq``. At full rate the 64-number window lasts about 1,000
-  cycles, and a slower reread costs throughput.
-- ``in_ready`` is high whenever the core is out of reset. The block never
-  stalls intake on its retry queue.
-- On a core reset the splitter, the decoder cluster and the sequencers discard
-  all work from before the reset, rereads in flight included, before
-  ``rst_n`` is released. Sequence numbers restart at 0. The block does not
-  drain and cannot recognize old work.
+A budget is the delay outside the block, counted from the mean clock arrival
+at the block's registers. The chip drives every input through the equivalent
+of a ``BUFx2_ASAP7_75t_R`` and loads every output with 10 fF. Every minimum
+delay is 0.
+
+=======================================  =========  ======================  ======================
+Ports                                    Clock      ``func``                ``shift``
+=======================================  =========  ======================  ======================
+``in_*`` (west)                          clk        450 ps in and out       4 ns in and out
+``rel_*``, ``cred_*`` (east)             clk        450 ps in and out       4 ns in and out
+``chn_*`` (north)                        clk        650 ps in and out       4 ns in and out
+``rst_n``                                clk        450 ps                  4 ns
+``scan_in``, ``scan_out`` 0 to 14        clk        450 ps                  4 ns
+``ring_*`` but ``ring_rst_n``            ring_clk   4 ns                    4 ns
+``scan_in``, ``scan_out`` 15             ring_clk   4 ns                    4 ns
+``ring_rst_n``                           ring_clk   400 ps                  400 ps
+=======================================  =========  ======================  ======================
+
+Every input is registered at its pin and every output comes from a register,
+except ``rel_tready``, which enables the release registers in the cycle it
+arrives. It should come straight from a DMA register near the east edge. The
+north budget is large because the sequencers sit at the far channel edge with
+no room for repeater flops, so the chip route must fit in 650 ps without them.
+
+The mean clock arrival at the block's registers, which the budgets count from,
+is written beside each corner's timing view (``lieksa_rrm_CORNER.latency``),
+measured like the views with a sharp clock edge at the pin. For the routed
+design of run 12 it is:
+
+==========  ============  ==============
+Corner      ``clk``       ``ring_clk``
+==========  ============  ==============
+slow        458.7 ps      117.8 ps
+typical     348.9 ps      94.6 ps
+fast        285.4 ps      80.9 ps
+==========  ============  ==============
+
+The chip's clock tree must clock the registers on the other side of each
+port at about that latency after the block's ``clk`` pin, or the difference
+comes out of the budget.
+
+Scan and test
+-------------
+
+The block has full scan: every flop is a mux-D scan flop, and every clock gate
+opens while ``scan_en`` is high. There are 16 chains, stitched by placement
+within each clock leaf.
+
+=======  ============  ===========================
+Chains   Clock         Flops a chain
+=======  ============  ===========================
+0 to 14  ``clk``       1,309 to 1,312
+15       ``ring_clk``  99
+=======  ============  ===========================
+
+- Shift runs with ``scan_en`` high and both clocks at 100 MHz, under the
+  ``shift`` constraints. The tester drives and strobes every port at 40% of
+  the shift period. A full load takes 1,312 cycles, 13.1 us.
+- The scan flops have only an inverted output, so data inverts at every flop
+  along a chain. The pattern generator takes the polarity of each flop from
+  the netlist.
+- ``scan_en`` is low in mode ``func`` and high in mode ``shift``, held so by
+  case analysis, so its own transitions are timed in neither mode. The tester
+  changes it only with both clocks stopped, or a full shift period before the
+  next edge.
+- Capture runs with ``scan_en`` low. No pattern set or fault coverage figure
+  exists for the block, and the chip's pattern generation supplies them. A
+  shift through every chain has been simulated on the final netlist (run 12).
 
 Channel sequencers
 ------------------
 
 The sequencer keeps a one-command retry slot for every die.
 
-- ``chn_die_ready[d]`` is high exactly when the slot of die d is empty. Its
-  ordinary reads do not change it.
-- An issue is captured whenever ``chn_issue_valid`` is high. There is no
-  ready signal.
+- ``chn_die_ready[d]`` is high exactly when the slot of die d is empty. The
+  sequencer's ordinary reads do not change it.
+- An issue is captured whenever ``chn_issue_valid`` is high. There is no ready
+  signal.
 - After capturing an issue for die d, the sequencer drives
   ``chn_die_ready[d]`` low from the next cycle, runs the retry when the die is
-  free, and raises ready again when the slot is empty.
+  free, and raises ready again when the slot is empty, after at least one
+  cycle low.
 - The block sends nothing more to die d until it has seen that ready bit low
-  and then high. The sequencer never gets a second issue for a full slot.
+  and then high, so the sequencer never gets a second issue for a full slot.
+- The reread returns through the decoder cluster as an ordinary codeword with
+  the same ``in_seq``.
 
-Host DMA
---------
+Decoder cluster, command splitter and host DMA
+----------------------------------------------
 
+- A codeword is exactly 16 beats of 512 bits with ``in_last`` on beat 15.
+  Beats of one codeword may have gaps but never interleave with another.
+  ``in_ready`` is high whenever the core is out of reset, and the block never
+  stalls intake on its retry queue.
+- The splitter keeps at most 64 sequence numbers outstanding. It spends a
+  credit for each codeword and gets it back on ``cred_valid`` with
+  ``cred_seq``, one cycle after the codeword's tlast beat is accepted.
 - Codewords leave in sequence order as 16 beats on AXI4-Stream, with
   ``rel_tlast`` on beat 15. ``rel_tvalid`` can fall between beats of one
   codeword.
-- In ``rel_tuser``, seq, tag, offset, step, uncorrectable and timeout are
-  valid on every beat. ``crc_error`` is valid on the tlast beat only, and the
-  DMA must take it from the accepted tlast beat before it completes the
-  codeword.
-- An uncorrectable or timed-out codeword carries zero data.
-- A timed-out codeword that never arrived has tag 0 and offset 0. The DMA
-  identifies its command by the sequence number.
+- ``crc_error`` in ``rel_tuser`` is valid on the tlast beat only, and the DMA
+  must take it from the accepted tlast beat before it completes the codeword.
+  An uncorrectable or timed-out codeword carries zero data, and one that never
+  arrived has tag 0 and offset 0, so the DMA finds its command by the sequence
+  number.
 
 Register ring
 -------------
@@ -91,93 +216,163 @@ Register ring
 This node answers to address ``0x21`` and forwards everything else one
 ``ring_clk`` cycle later. The ring master keeps one frame on the ring at a
 time and sends the next only after the response to the previous one has
-returned. A response with status 1 means the core was in reset and nothing was
-executed, and the master may send the request again. After a ring reset the
-master sends again any frame that had no response. The register map is in the
-interface specification, section Register map.
+returned. Status 1 means the core was in reset and nothing was executed, and
+the master may send the request again. After a ring reset the master sends
+again any frame that had no response. The registers, their fields, reset
+values and side effects, and the outcome when a ring access meets a core
+update, are given in the interface specification, section Register map.
 
-Clocks and resets
------------------
+Power-virus activity and IR
+---------------------------
 
-========================  ===========================================================
-Port                      Requirement
-========================  ===========================================================
-``clk``                   1.0 GHz, 100 MHz in shift mode. Enters at the south edge
-                          below channel A or channel B.
-``ring_clk``              100 MHz, asynchronous to ``clk``.
-``rst_n``                 Active low, synchronous to ``clk``. Acts on the first edge
-                          that samples it low and is not re-registered inside.
-``ring_rst_n``            Active low, synchronous to ``ring_clk``.
-========================  ===========================================================
+Power and static IR are judged on the ``workload`` run of the testbench: both
+ports at full rate with random data, a quarter of the reads failing, and every
+die toggling its ready bit. The sign-off command simulates that run on the
+final netlist without cell delays, counts the transitions and the time high of
+every pin over the whole run, and writes them as an activity file. It then
+computes each instance's power with OpenSTA at the typical corner, with the
+extracted parasitics and that activity, adds each SRAM's stated figure (6 mW
+for a 256x256 SRAM, 0.8 mW for a small one), and solves the static drop of
+each rail with those currents, fed at the bump points on M9. The activity file
+is handed over as ``lieksa_rrm_workload_activity.tcl``, one line a pin with its
+transitions per second and its fraction of time high.
 
-Each reset may be asserted alone. While ``rst_n`` is low no port on ``clk``
-accepts or sends a transfer. A ring reset leaves codeword traffic running.
+The workload's run lasts 41,483 ``clk`` cycles, with reset and the last
+checks included, and the workload itself takes 40,293 of them, from its first
+codeword to its last release. Its mean toggle rates, measured from the activity
+file of the sign-off power run on the run-12 database by
+``scripts/activity_rates.py``, are:
 
-Scan
-----
+=============================================  =======  =========================
+Pins                                           Count    Transitions per ``clk``
+                                                        cycle
+=============================================  =======  =========================
+``clk`` port                                   1        2.000
+``ring_clk`` port                              1        0.199
+Register and SRAM clock pins                   19,795   0.746
+Data ports ``in_data``, ``rel_tdata``          1,024    0.428
+Data register outputs (names with ``data``)    15,134   0.137
+SRAM write data inputs                         2,150    0.086
+Other register outputs                         4,613    0.028
+Every annotated pin                            334,451  0.217
+=============================================  =======  =========================
 
-The block has full scan with 16 chains on ``scan_in[15:0]`` and
-``scan_out[15:0]``. Chains 0 to 14 are on ``clk`` and chain 15 on
-``ring_clk``. Shift runs at 100 MHz on both clocks with ``scan_en`` high. The
-scan flops have only an inverted output, and data inverts along a chain. The
-pattern generator takes the polarity of every flop from the netlist.
-``scan_out`` is driven low until scan insertion.
+A clock pin that runs every cycle makes 2 transitions a cycle, so the register
+clock pins run on average 37% of the time, through their clock gates. Random
+data makes 0.5.
 
-Power
------
+Quieter workload
+~~~~~~~~~~~~~~~~
 
-The IR drops of the levels add, and the limit is shared between them. This
-block's share is 3% per rail at 1.25 times the power-virus power, from its
-bumps down to the cell rails. At
-the measured workload power that is 2.4%. Drop in the package and above the
-bumps is outside this share and must come from the chip's own budget.
+To see how the drop follows the load, the same check was run with a quieter
+variant of the workload (``+load=quiet``): half the codewords, intake idle
+half the cycles with its bus held, one read in twenty failing, and no filler
+codewords. Both runs are ``signoff run --only power,ir`` on the final database
+of run 12, with the testbench of commit b155b9b. The quiet run used a scratch
+copy of the configuration whose only change is ``power.workload``.
 
-- Bumps sit on a 50 um grid in x and y, checkerboard VDD and VSS, centered on
-  the block, with 16 um pads on the M9 straps. The chip bump map must keep
-  this grid over the block.
-- M8 and M9 over the block are its power grid and signals use M1 to M7,
-  which leaves no layer for chip routes over the block.
-- Power at the power-virus load is estimated at 85 to 90 mW, with every SRAM
-  counted as active. The measured figure comes from the ``workload`` run.
+==================================  ===============  ===============
+Figure                              ``workload``     ``+load=quiet``
+==================================  ===============  ===============
+Simulated ``clk`` cycles            41,483           31,855
+Data ports, transitions a cycle     0.428            0.237
+Clock pins, transitions a cycle     0.746            0.611
+Power                               128.98 mW        113.90 mW
+SRAMs, as stated                    81.98 mW         81.75 mW
+Standard cells                      47.00 mW         32.15 mW
+VDD worst drop                      3.396%           3.354%
+VSS worst drop                      2.906%           2.855%
+VDD mean drop over supply pins      0.615%           0.523%
+VSS mean drop over supply pins      0.639%           0.535%
+==================================  ===============  ===============
+
+The quieter load lowers the drop on both rails. The mean drop falls by 15%
+(VDD) and 16% (VSS), less than the standard cells' power (32%), because the
+SRAMs draw the same stated current in both runs. The worst point moves by
+only 0.04 to 0.05 points. It sits at the power pins of the descriptor SRAM
+(VDD) and a slot-table SRAM (VSS), whose current is mostly that fixed SRAM
+power, so the IR miss there does not follow the workload and must be fixed in
+those SRAMs' grid connection. Mean drops come from ``scripts/ir_maps.py`` on
+each run's voltage files.
+
+Open items
+----------
+
+The full sign-off run of the routed design of run 12 (commit 861239d) ended
+in SIGNOFF FAIL. These misses stand, and each has a row in the pending list:
+
+- Static IR. VDD 3.40% and VSS 2.91% against 2.4%, both at the power pins of
+  the three north-strip SRAMs (the descriptor SRAM and the slot table). The
+  standard cells reach at most 1.60% (VDD) and 1.58% (VSS).
+- Setup. -45.9 ps at the slow corner, from ``rel_tready`` to
+  ``rel_tdata[321]``, 210 endpoints, -3.11 ns in all. Until this is fixed,
+  the chip should give ``rel_tready`` no more than 404 ps outside the block.
+- Hold. -21.2 ps at the fast corner (148 endpoints) and -19.3 ps at the slow
+  one (21). The worst path is inside the intake's first two stages
+  (``u_intake.pin_data[197]`` to ``i1_data[197]``).
+- Clock slew. 178.9 ps at the typical corner against 60 ps, at 21 of 19,747
+  clock pins, all on the ``ring_clk`` tree.
+- Slew. 296 pins over 320 ps at the slow corner (143 at the fast, 111 at the
+  typical), the worst 468.5 ps.
+- Routing. 7 M4 metal-spacing markers beside the pins of
+  ``u_holding.g_bank[0].u_sram_high``, near (111.4, 86.2) um.
+- Clock skew in the core domain. 136.0 ps at the slow corner, 78.7 ps at the
+  fast and 99.3 ps at the typical, against 80 ps, set by the early SRAM clock
+  pins (the project's own skew script).
+
+These points also limit what the views can be used for:
+
+- The SRAMs are the kit's fakeram macros. They have no layout, so they are
+  empty cells in the GDS, and their power and timing are estimates: one
+  typical timing view with twice the cells' derate, and 6 mW or 0.8 mW of
+  stated power each.
+- The timing views read the ``rel_tready`` setup path about 84 ps more
+  optimistically than sign-off does (+38.1 ps at the slow corner in the view
+  check against -45.9 ps). Part of this is known: sign-off extracts its own
+  parasitics, on which the worst setup path is about 32 ps worse than on the
+  flow's extraction that the views use (the final stage read -14.2 ps), and
+  it counts the budget from the late clock arrival at one reference register
+  near the mean rather than from the mean itself. The rest is not settled,
+  so the chip should time ``rel_tready`` flat, with the block's netlist and
+  SPEF, until it is.
+- No scan pattern set or fault coverage exists for the block.
 
 Hand-off views
 --------------
 
-``make handoff`` builds the views from the final database into
-``build/lieksa_rrm/views``, outside the repository. Each Liberty view is
-written in an OpenROAD session with only its own corner loaded, from a copy of
-the ``func`` constraints without ``set_driving_cell``, so that no arc counts
-the clock port's driver.
+``make handoff`` writes everything into ``build/lieksa_rrm/handoff`` from the
+final database, which it reads as it is and never rebuilds. It takes the
+power-virus activity and the voltage files from a sign-off run with the
+workload (``POWER_RUN``, by default ``build/signoff/lieksa_rrm``), and
+refuses a run that was made on another database. Each timing view and its
+SPEF are written in an OpenROAD session with only that corner loaded, from a
+copy of the ``func`` constraints without ``set_driving_cell``, so that no arc
+counts the clock port's driver.
 
-=========  ============================================================
-View       Contents
-=========  ============================================================
-GDS        Full layout; the SRAMs are empty cells, because the kit's
-           fakeram macros have no layout
-LEF        Abstract with pins, power pins and obstructions
-Liberty    Timing model for each corner (slow, typical, fast)
-Netlist    Final gate-level Verilog with scan chains
-SPEF       Extracted parasitics; the kit's extraction rules have one
-           model, which serves every corner
-SDC        Constraints for the modes ``func`` and ``shift``
-=========  ============================================================
+=======================================  =====================================================
+File                                     Contents
+=======================================  =====================================================
+``lieksa_rrm.odb``                       Routed and filled database
+``lieksa_rrm.gds``                       Layout, with the SRAMs as empty cells
+``lieksa_rrm.lef``                       Abstract with signal pins, the M9 supply straps as
+                                         supply pins, and obstructions
+``lieksa_rrm.v``                         Final gate-level netlist with the scan chains
+``lieksa_rrm_CORNER.lib``                Timing model for slow, typical and fast, in ps and fF
+``lieksa_rrm_CORNER.spef``               Extracted parasitics. The kit has one extraction
+                                         model, so the three files hold the same values
+``lieksa_rrm_CORNER.latency``            Mean clock arrival at the registers, in ps
+``lieksa_rrm_func.sdc``,                 Constraints of both modes, as read on the final
+``lieksa_rrm_shift.sdc``                 database, port budgets resolved to reference pins
+``lieksa_rrm_workload_activity.tcl``     Power-virus activity of every pin
+``ir/VDD.png``, ``ir/VSS.png``           Static IR maps of both rails at the workload's power
+``manifest.txt``                         Size and SHA-256 of every file, the commit of the
+                                         database and of the views, and the power run's figures
+=======================================  =====================================================
 
-The power-virus vectors with their IR maps and the register map in the
-interface specification are handed over with the views.
-
-Open
-----
-
-- The RTL is frozen at commit 173962c. An RTL change from here on needs a
-  reason from a report, a review or a failing test.
-- The block is routed (run 12), but it is not signed off. The views above
-  come from the final database of that run, and the figures that need it
-  (extracted timing, power, IR, DRC and LVS) come from the full sign-off run,
-  which the run records list.
-- Hold at global route is -9.5 ps at the fast corner and -1.6 ps at the slow
-  one, and the SRAM clock pins arrive about 180 ps before the register leaves,
-  so the 80 ps skew target is missed (run records, runs 10 to 12).
-- The core is 339.98 x 213.30 um and ``clk`` and ``rst_n`` enter at the south
-  mouth of channel B, nearer the clock sinks.
-- ``rst_n`` has 450 ps outside the block, the ring ports 4 ns against
-  ``ring_clk`` (``ring_rst_n`` 400 ps), and scan ports 4 ns in mode ``shift``.
+``make check-views`` reads the views back: the LEF and the netlist must have
+the ports, directions and pin edges of the interface specification, the GDS
+must have ``lieksa_rrm`` as its only top cell within the LEF outline, and each
+Liberty view must read into OpenSTA and meet the specification's port budgets,
+counted from its corner's mean clock arrival, at every corner.
+``make check-views-cases`` spoils one view at a time (``tests/cases/views_*``)
+and expects that check to fail.
