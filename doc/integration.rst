@@ -326,15 +326,16 @@ These points also limit what the views can be used for:
   empty cells in the GDS, and their power and timing are estimates: one
   typical timing view with twice the cells' derate, and 6 mW or 0.8 mW of
   stated power each.
-- The timing views read the ``rel_tready`` setup path about 84 ps more
-  optimistically than sign-off does (+38.1 ps at the slow corner in the view
-  check against -45.9 ps). Part of this is known: sign-off extracts its own
-  parasitics, on which the worst setup path is about 32 ps worse than on the
-  flow's extraction that the views use (the final stage read -14.2 ps), and
-  it counts the budget from the late clock arrival at one reference register
-  near the mean rather than from the mean itself. The rest is not settled,
-  so the chip should time ``rel_tready`` flat, with the block's netlist and
-  SPEF, until it is.
+- The view check reads the ``rel_tready`` setup path 84 ps more
+  optimistically than sign-off (+38.1 ps against -45.9 ps at the slow
+  corner). The handed netlist, slow SPEF and ``func`` SDC, timed flat, read
+  -46.4 ps, so the parasitics are not the cause. The difference is where the
+  outside delay starts. The SDC starts it at the late, derated clock arrival
+  of one reference register (571.9 ps, with the port driver on ``clk``),
+  which gets no reconvergence credit against the capture clock. The view
+  check starts it at the mean arrival (458.7 ps, with a sharp edge). The chip
+  should time ``rel_tready`` flat, with the netlist, SPEF and SDC, until the
+  setup miss is fixed.
 - No scan pattern set or fault coverage exists for the block.
 
 Hand-off views
@@ -369,10 +370,15 @@ File                                     Contents
                                          database and of the views, and the power run's figures
 =======================================  =====================================================
 
-``make check-views`` reads the views back: the LEF and the netlist must have
-the ports, directions and pin edges of the interface specification, the GDS
-must have ``lieksa_rrm`` as its only top cell within the LEF outline, and each
-Liberty view must read into OpenSTA and meet the specification's port budgets,
-counted from its corner's mean clock arrival, at every corner.
+``make check-views`` reads the views back. The LEF and the netlist must have
+the ports, directions and pin edges of the interface specification, and the
+GDS must have ``lieksa_rrm`` as its only top cell, within the LEF outline.
+Each Liberty view must read into OpenSTA and meet the specification's port
+budgets at its corner, counted from that corner's mean clock arrival. The
+netlist must read into OpenSTA with the slow SPEF, leaving no connected
+driver without parasitics, and with both modes' SDC, leaving no name
+unresolved. On the views of run 12 it passes, and the flat timing reads
+-46.4 ps of setup and -19.3 ps of hold at the slow corner, against
+sign-off's -45.9 ps and -19.3 ps.
 ``make check-views-cases`` spoils one view at a time (``tests/cases/views_*``)
 and expects that check to fail.

@@ -15,7 +15,12 @@ EDGE_TOLERANCE_UM = 0.01
 NUMBERS = {"one": 1, "two": 2, "three": 3, "four": 4, "five": 5, "six": 6}
 
 
+MISSES = []
+
+
 def fail(message):
+    for miss in MISSES:
+        print(f"miss: {miss}")
     print(f"CHECK_VIEWS FAIL: {message}")
     sys.exit(1)
 
@@ -354,6 +359,91 @@ def check_liberty(folder, design, corner, netlist, supplies, limits_path, sta, k
           f"specification, {len(skipped)} not (clocks, resets, ring and scan)")
 
 
+FLAT_SCRIPT = r"""
+foreach library {{{libraries}}} {{
+  read_liberty $library
+}}
+read_verilog {netlist}
+link_design {design}
+{parasitics}
+read_sdc {sdc}
+{report}
+puts "STA DONE"
+"""
+
+FLAT_REPORT = r"""
+report_parasitic_annotation -report_unannotated
+puts "WORST setup [sta::format_time [sta::worst_slack_cmd max] 1]"
+puts "WORST hold [sta::format_time [sta::worst_slack_cmd min] 1]"
+"""
+
+
+# NETLIST, SPEF AND SDC TOGETHER
+def check_flat(folder, design, mode, sta, kit_libraries, macro_libraries, misses):
+    libraries = sorted(os.path.join(kit_libraries, name) for name in os.listdir(kit_libraries)
+                       if re.fullmatch(r"asap7sc7p5t_\w+_SS_nldm_\d+\.lib", name))
+    libraries += macro_libraries
+    if len(libraries) < 16:
+        fail(f"{kit_libraries} lacks the kit's slow views ({len(libraries)} files with the macros)")
+    netlist = os.path.join(folder, f"{design}.v")
+    sdc = os.path.join(folder, f"{design}_{mode}.sdc")
+    spef = os.path.join(folder, f"{design}_slow.spef")
+    for path in (netlist, sdc, spef, *libraries):
+        if not os.path.isfile(path):
+            fail(f"no {path}")
+    timed = mode == "func"
+    with tempfile.TemporaryDirectory() as scratch:
+        script = os.path.join(scratch, "flat.tcl")
+        with open(script, "w") as stream:
+            stream.write(FLAT_SCRIPT.format(libraries=" ".join(libraries), netlist=netlist, design=design, sdc=sdc,
+                                            parasitics=f"read_spef {spef}" if timed else "",
+                                            report=FLAT_REPORT if timed else ""))
+        try:
+            result = subprocess.run([sta, "-no_init", "-no_splash", "-exit", script], capture_output=True,
+                                    text=True, timeout=1800)
+        except subprocess.TimeoutExpired:
+            fail(f"{sta} on the {mode} constraints timed out")
+    output = result.stdout + result.stderr
+    if result.returncode != 0 or "STA DONE" not in output or re.search(r"^(Error|\[ERROR)", output, re.M):
+        print(output[-3000:])
+        fail(f"{sta} could not read the netlist with {sdc}")
+    # Fill, decap and tap cells have no Liberty and stand as black boxes.
+    physical = re.compile(r"module (FILLER|DECAP|TAPCELL)\w*_ASAP7_75t_(L|R|SL) not found\. Creating black box")
+    unresolved = [line for line in output.splitlines() if "not found" in line and not physical.search(line)]
+    black_boxes = len([line for line in output.splitlines() if physical.search(line)])
+    for line in unresolved[:5]:
+        misses.append(f"{mode} SDC: {line.strip()}")
+    if len(unresolved) > 5:
+        misses.append(f"{mode} SDC: {len(unresolved) - 5} more names not found")
+    if not timed:
+        print(f"sdc {mode}: read on the netlist, {len(unresolved)} names not found, "
+              f"{black_boxes} kinds of fill, decap and tap cell as black boxes")
+        return
+    worst = dict(re.findall(r"^WORST (setup|hold) (\S+)", output, re.M))
+    annotation = re.findall(r"^Found (\d+) (unannotated|partially unannotated) drivers", output, re.M)
+    if len(worst) != 2 or len(annotation) != 2:
+        print(output[-3000:])
+        fail("no worst slack or annotation report from the flat session")
+    # The tree builder's dummy loads drive nothing, so their outputs have no
+    # net to annotate.
+    listed = re.search(r"^Found \d+ unannotated drivers\.\n(.*?)^Found", output, re.M | re.S)
+    pins = listed.group(1).split() if listed else []
+    text = read(netlist)
+    floating = []
+    for pin in pins:
+        instance, _, name = pin.rpartition("/")
+        start = text.find(f" {instance} (")
+        statement = text[start:text.find(";", start)] if start >= 0 else ""
+        if statement and f".{name}(" not in statement:
+            floating.append(pin)
+    missing = sum(int(count) for count, _ in annotation) - len(floating)
+    if missing:
+        misses.append(f"slow SPEF: {missing} connected drivers unannotated or partly annotated")
+    print(f"sdc {mode} with slow SPEF: read on the netlist, {len(unresolved)} names not found, "
+          f"{missing} connected drivers without parasitics ({len(floating)} unconnected outputs left out); worst setup {worst['setup']} ps, hold {worst['hold']} ps "
+          f"at the slow corner (figures only, judged by sign-off)")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Read the hand-off views back and hold them to the interface")
     parser.add_argument("folder", help="the hand-off folder")
@@ -363,9 +453,12 @@ def main():
     parser.add_argument("--sta", default="sta")
     parser.add_argument("--corners", nargs="+", default=CORNERS)
     parser.add_argument("--kit-libraries", default="build/lieksa_rrm/lib", help="the kit's uncompressed Liberty views")
+    parser.add_argument("--macro-libraries", nargs="+", default=[
+        os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lib/NLDM", f"{macro}.lib")
+        for macro in ("fakeram7_256x256", "fakeram7_64x28", "fakeram_32x46")])
     args = parser.parse_args()
     folder, design = args.folder, args.design
-    misses = []
+    misses = MISSES
 
     # PORTS AND SIDES
     specified = interface_ports(args.interface)
@@ -408,8 +501,10 @@ def main():
     for corner in args.corners:
         check_liberty(folder, design, corner, netlist, supplies, args.limits, args.sta, args.kit_libraries, misses)
 
-    for miss in misses:
-        print(f"miss: {miss}")
+    # NETLIST WITH SPEF AND SDC
+    for mode in ("func", "shift"):
+        check_flat(folder, design, mode, args.sta, args.kit_libraries, args.macro_libraries, misses)
+
     if misses:
         fail(f"{len(misses)} misses")
     print("CHECK_VIEWS PASS")
