@@ -380,5 +380,8 @@ driver without parasitics, and with both modes' SDC, leaving no name
 unresolved. On the views of run 12 it passes, and the flat timing reads
 -46.4 ps of setup and -19.3 ps of hold at the slow corner, against
 sign-off's -45.9 ps and -19.3 ps.
+The manifest of the hand-off of run 12 is kept as an example in
+``doc/handoff_manifest_run12.txt``, as ``scripts/manifest.py`` wrote it.
+
 ``make check-views-cases`` spoils one view at a time (``tests/cases/views_*``)
 and expects that check to fail.
