@@ -6,8 +6,7 @@ The LDPC hard-decoder cluster sits on its west edge, the host DMA and the
 command splitter's credit return on its east edge, and the channel sequencers
 on its north edge. The register ring, the clocks, the resets and scan enter on
 the south edge. The ports and registers are fixed in the Lieksa-RRM interface
-specification. These notes give what the chip must provide around the block,
-and what is still open.
+specification.
 
 The block is not signed off. Every figure below comes from the routed design
 of run 12 (commit 861239d), and the hand-off views listed at the end were
@@ -54,8 +53,8 @@ power switch. Its M9 straps are the supply pins in the abstract LEF.
 
 - Bumps sit on a 50 um grid in x and y, checkerboard VDD and VSS, centred on
   the block, with 16 um pads on the M9 straps. The chip's bump map must keep
-  this grid over the block: the static IR figures below assume 54 VDD and 49
-  VSS feed points, three on the straps under each pad.
+  this grid over the block. The static IR figures below assume 18 VDD and 17
+  VSS bumps, fed at 54 and 49 points on the straps under their pads.
 - The IR drops of the levels add. The specification allows 3% per rail at
   1.25 times the power-virus power, from the bumps to the cell rails, which
   is 2.4% at the power-virus power. Drop in the package and above the bumps
