@@ -74,7 +74,7 @@ VARS_place     = PLACE_DENSITY CLOCK_PERIOD_PS
 FILES_place    = flow/constraints/func.sdc flow/checks.tcl
 FILES_scan     = flow/constraints/func.sdc
 FILES_cts      = flow/constraints/func.sdc flow/scan_chains.tcl flow/clock_tree.tcl
-FILES_groute   = flow/constraints/func.sdc flow/clock_tree.tcl
+FILES_groute   = flow/constraints/func.sdc
 FILES_route    = flow/constraints/func.sdc
 FILES_final    = flow/constraints/func.sdc flow/constraints/shift.sdc
 

@@ -42,69 +42,27 @@ proc stage_summary {file} {
 }
 stage_summary $stage_dir/global_route_before_repair.rpt
 
-# CLOCK LEAVES ON ROUTED PARASITICS
+# CLOCK ON ROUTED PARASITICS
 # The router puts leaf clock nets on M2 and M3, while the tree was built and
-# balanced on an M5 estimate, so leaf arrivals move by 30 to 60 ps and clock
-# slews grow once routed. A buffer whose clock pins see more than 80 ps of
-# slew at SS (about 55 ps at TT, against the 60 ps limit) is sized up, and
-# the tree is balanced again on these parasitics with the clock stage's
-# procedure, in two rounds.
-source $::env(FLOW_DIR)/clock_tree.tcl
-set delay_buffers 0
-foreach inst [$block getInsts] {
-  if {[regexp {^clock_delay_([0-9]+)$} [$inst getName] -> index] && $index > $delay_buffers} {
-    set delay_buffers $index
+# balanced on an M5 estimate, so the spread of the sink arrivals and the
+# worst clock slew at SS are reported again here.
+set spread [open $stage_dir/clock_routed.rpt w]
+set arrivals {}
+set worst_slew 0.0
+foreach pin [all_registers -clock clk -clock_pins] {
+  lappend arrivals [get_property $pin arrival_max_rise]
+  set slew [get_property $pin slew_max]
+  if {$slew > $worst_slew} {
+    set worst_slew $slew
+    set worst_pin [get_full_name $pin]
   }
 }
-set delay_reasons {}
-set stage_delay 25.0
-set sink_stage_delay 40.0
-set next_size {4 8 8 12 12 16f}
-set clock_report [open $stage_dir/clock_balance.rpt w]
-for {set round 0} {$round < 2} {incr round} {
-  global_route -start_incremental
-  set worst_slew [dict create]
-  foreach pin [all_registers -clock_pins] {
-    set net [[sta::sta_to_db_pin $pin] getNet]
-    set slew [expr {1e12 * [get_property $pin slew_max]}]
-    if {![dict exists $worst_slew $net] || $slew > [dict get $worst_slew $net]} {
-      dict set worst_slew $net $slew
-    }
-  }
-  set resized 0
-  dict for {net slew} $worst_slew {
-    if {$slew <= 80.0} continue
-    set inst [[net_driver $net] getInst]
-    set master [[$inst getMaster] getName]
-    if {![regexp {^BUFx([0-9]+f?)_ASAP7_75t_(.*)$} $master -> size vt] || ![dict exists $next_size $size]} continue
-    $inst swapMaster [[ord::get_db] findMaster BUFx[dict get $next_size $size]_ASAP7_75t_$vt]
-    puts $clock_report [format "round %d: %s %s to BUFx%s, clock slew %.1f ps at SS" $round [$inst getName] \
-      $master [dict get $next_size $size] $slew]
-    incr resized
-  }
-  estimate_parasitics -global_routing
-  set arrivals [sink_arrivals]
-  set node_latest [dict create]
-  set root [[$block findBTerm clk] getNet]
-  set target [subtree_latest $root]
-  set times [lsort -real [dict values $arrivals]]
-  set delayed 0
-  set before $delay_buffers
-  balance $root 0.0 $round
-  puts $clock_report [format "round %d: sinks from %.1f to %.1f ps, %d leaf drivers sized up, %d nodes delayed, %d buffers" \
-    $round [lindex $times 0] [lindex $times end] $resized $delayed [expr {$delay_buffers - $before}]]
-  detailed_placement
-  global_route -end_incremental
-  estimate_parasitics -global_routing
-}
-foreach entry $delay_reasons {
-  puts $clock_report [join $entry "  "]
-}
-close $clock_report
-foreach scene {slow fast} {
-  report_clock_skew -setup -scenes $scene -digits 1 >> $stage_dir/clock_balance.rpt
-}
-puts [exec head -4 $stage_dir/clock_balance.rpt]
+set arrivals [lsort -real $arrivals]
+puts $spread [format "clk sinks %d, arrival at SS from %.1f to %.1f ps, spread %.1f ps" [llength $arrivals] \
+  [lindex $arrivals 0] [lindex $arrivals end] [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]]
+puts $spread [format "worst clock slew at SS %.1f ps at %s" $worst_slew $worst_pin]
+close $spread
+puts [exec cat $stage_dir/clock_routed.rpt]
 
 # REPAIR ON ROUTED PARASITICS
 # Only the nets that the repair touches are routed again. Routed nets on M2
