@@ -135,7 +135,7 @@ early: $(PLACED)
 FINAL := $(BUILD_DIR)/final/$(DESIGN).odb
 # --record renews runs/signoff.csv, which is then committed.
 SIGNOFF_FLAGS ?=
-SIGNOFF_OWN = check-floorplan check-routed check-routed-cases slvt slvt-final xcheck scan-shift clock-skew-final ir-maps
+SIGNOFF_OWN = check-floorplan check-routed check-routed-cases slvt slvt-final xcheck scan-shift clock-skew-final ir-maps handoff check-views
 
 slvt-final: $(FINAL)
 	@python3 scripts/vt_share.py --max $(SLVT_MAX_PCT) $(BUILD_DIR)/final/$(DESIGN).v

@@ -449,8 +449,9 @@ reset, and each acts on its own domain alone.
 - ``rst_n`` resets the control flops (states, valid bits, pointers, counters,
   registers). Data registers and SRAM contents are not reset, and every use of
   them is qualified by a valid bit. ``in_ready``, ``rel_tvalid``,
-  ``cred_valid`` and ``chn_issue_valid`` are low from the first edge that
-  samples ``rst_n`` low, and ``rst_n`` is not pipelined inside the block.
+  ``cred_valid`` and ``chn_issue_valid`` are low from the second edge that
+  samples ``rst_n`` low, because ``rst_n`` is registered at its pin like every
+  other input and is not pipelined further inside the block.
 - A core reset loses every codeword and restarts the sequence window at 0. The
   block does not drain. The decoder cluster, the command splitter and the
   sequencers must discard all pre-reset work before ``rst_n`` is released,
