@@ -331,8 +331,20 @@ south     ``clk``, ``rst_n``,             55    M5
 On the west edge 562 pins over 194 um need one pin every 0.35 um, about every
 seventh M4 track, and the east edge is similar. ``clk`` and ``rst_n`` enter at
 the south mouth of channel A or channel B, whichever is nearer the centroid of
-the clock sinks after placement. The ring node sits in the south of the west
-region, near the ring pins.
+the clock sinks after placement. The ring node's 99 registers sit in an
+exclusive region along the south edge of the west region, over the ring pins,
+so that ``ring_clk`` has short leaves.
+
+Every macro keeps cells 4 um off its pin face, 2 um beyond the 2 um halo. The
+pins stand on every third M4 track, and each needs its stub, a via landing and
+end-of-line space before it turns. With cells against the pins, the router
+left M4 spacing markers beside bank 0. The keep-out leaves channels A and B
+27 um of rows.
+
+``rel_tready`` enables about 1,100 output register bits, all along the east
+edge. The place stage builds its tree by script from a strong trunk buffer at
+the root gate: three levels of fanout 6 below it, each buffer at the centre of its group
+of loads, held against repair until placement ends.
 
 The hot spots are the two CRC trees, the 512-bit read muxes and the read
 registers beside the SRAM pins. They lie in the west region, channels A and B
