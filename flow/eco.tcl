@@ -1,53 +1,204 @@
+# Hold and clock slew are judged at TT as well, so the ECO times all three
+# corners.
+set ::env(FLOW_CORNERS) {slow fast typical}
 source $::env(FLOW_DIR)/setup.tcl
 load_stage
 set block [ord::get_db_block]
-set ::clock_tree_built 1
-read_constraints $::env(FLOW_DIR)/constraints/func.sdc
-unset_case_analysis [get_ports scan_en]
-set_propagated_clock [all_clocks]
+set scenes $::env(FLOW_CORNERS)
 
 # PARASITICS
-# The routed wires, extracted at each corner from the kit's rules.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $stage_dir/$design.start.spef
-foreach scene {slow fast} {
-  read_spef -corner $scene $stage_dir/$design.start.spef
-}
-
-# OPEN THE ROUTED DATABASE
-# Fill comes out so that new and resized cells can be legalized; the
-# incremental global route then tracks which nets change.
-remove_fillers
-global_route -start_incremental
-
-# EDITS
-# Each ECO round puts its repairs or netlist edits here. Every cell that was
-# there before stays LOCKED, so only new and resized cells move.
-set fixed {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend fixed $inst
+# extract_parasitics drops the router's patches from the database it runs on,
+# so the routed design is extracted in a session of its own. The constraints
+# are read after the parasitics, as sign-off reads them, so that the port
+# budgets count from the same mean clock arrival.
+#
+# A net that has the name of an instance makes its SPEF nodes read as that
+# instance's pins (STA-1652), so that the net loses its parasitics. The
+# rel_tready tree's buffers and their output nets share names, so such nets
+# are renamed first.
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename [$net getName]_net
+    incr renamed
   }
 }
-detailed_placement
-foreach inst $fixed {
-  $inst setPlacementStatus PLACED
+puts "$renamed nets renamed apart from instances"
+write_db $stage_dir/renamed.odb
+set script [open $stage_dir/extract.tcl w]
+puts $script "read_db $stage_dir/renamed.odb"
+puts $script "define_process_corner -ext_model_index 0 X"
+puts $script "extract_parasitics -ext_model_file $platform/rcx_patterns.rules"
+puts $script "write_spef $stage_dir/$design.spef"
+close $script
+exec openroad -no_init -no_splash -exit -threads $::env(THREADS) $stage_dir/extract.tcl > $stage_dir/extract.log 2>@ stderr
+foreach scene $scenes {
+  read_spef -corner $scene $stage_dir/$design.spef
+}
+set ::clock_tree_built 1
+read_constraints $::env(FLOW_DIR)/constraints/func.sdc
+set_propagated_clock [all_clocks]
+
+proc timing_summary {file} {
+  set summary [open $file w]
+  foreach scene $::scenes {
+    foreach side {max min} {
+      set wns [expr {1e12 * [sta::worst_slack_scene [sta::find_scene $scene] $side]}]
+      set tns [expr {1e12 * [sta::total_negative_slack_scene_cmd [sta::find_scene $scene] $side]}]
+      puts $summary [format "%s_%s_wns_ps %.1f\n%s_%s_tns_ps %.1f" $scene $side $wns $scene $side $tns]
+    }
+    utl::teeStringBegin
+    report_check_types -max_slew -violators -scenes $scene
+    puts $summary "${scene}_slew_misses [regexp -all -line {\(VIOLATED\)$} [utl::teeStringEnd]]"
+  }
+  close $summary
+  puts [exec cat $file]
+}
+timing_summary $stage_dir/timing_before.rpt
+
+# THRESHOLD VOLTAGE SWAPS
+# Every edit here keeps the cell's footprint and pins, so no wire, fill cell
+# or parasitic changes and the routed database stays as it is. Vt steps run
+# SLVT, LVT, RVT from fast to slow.
+set vt_order {SL L R}
+set swaps [open $stage_dir/swaps.rpt w]
+proc vt_step {inst step reason} {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $master -> base vt]} {
+    return 0
+  }
+  set index [expr {[lsearch $::vt_order $vt] + $step}]
+  if {$index < 0 || $index >= [llength $::vt_order]} {
+    return 0
+  }
+  set target [[ord::get_db] findMaster $base[lindex $::vt_order $index]]
+  if {$target eq "NULL"} {
+    return 0
+  }
+  $inst swapMaster $target
+  puts $::swaps [format "%-50s %-28s %-28s %s" [$inst getName] $master [$target getName] $reason]
+  return 1
 }
 
-# REROUTE
-global_route -end_incremental
-detailed_route -output_drc $stage_dir/drc.rpt -verbose 1
-
-set fillers {}
-foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-  lappend fillers ${cell}_ASAP7_75t_$primary_vt
+# Pins in reports may carry escaped brackets.
+proc report_iterm {name} {
+  set name [string map {\\ ""} $name]
+  set split [string last / $name]
+  set inst [[ord::get_db_block] findInst [string range $name 0 [expr {$split - 1}]]]
+  if {$inst eq "NULL"} {
+    return NULL
+  }
+  return [$inst findITerm [string range $name [expr {$split + 1}] end]]
 }
-filler_placement $fillers
-global_connect
-check_placement
 
-write_def $stage_dir/$design.def
-write_verilog $stage_dir/$design.v
+proc net_driver_inst {iterm} {
+  if {[$iterm isOutputSignal]} {
+    return [$iterm getInst]
+  }
+  set net [$iterm getNet]
+  if {$net ne "NULL"} {
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        return [$pin getInst]
+      }
+    }
+  }
+  return NULL
+}
+
+proc setup_wns {} {
+  return [expr {1e12 * [sta::worst_slack_scene [sta::find_scene slow] max]}]
+}
+
+# SETUP
+# Paths at SS move to faster cells only.
+repair_timing -setup -sequence vt_swap -repair_tns 100
+
+# CLOCK SLEW
+# The limit is 60 ps at TT. The slews read here are the worst of the three
+# corners, which is SS, where a clock pin runs about a third slower than at
+# TT, so every buffer whose clock pins pass 75 ps gets the faster flavour of
+# the same footprint, which has a stronger output.
+set leaf_drivers [dict create]
+foreach pin [all_registers -clock_pins] {
+  set slew [get_property $pin slew_max]
+  if {$slew > 75.0} {
+    set inst [net_driver_inst [sta::sta_to_db_pin $pin]]
+    if {$inst ne "NULL" && (![dict exists $leaf_drivers $inst] || [dict get $leaf_drivers $inst] < $slew)} {
+      dict set leaf_drivers $inst $slew
+    }
+  }
+}
+dict for {inst slew} $leaf_drivers {
+  vt_step $inst -1 [format "clock slew %.1f ps at SS" $slew]
+}
+
+# DATA SLEW
+# Each net over the 320 ps limit at any corner gets a faster driver.
+utl::teeStringBegin
+report_check_types -max_slew -violators
+set report [utl::teeStringEnd]
+set slow_drivers [dict create]
+foreach line [split $report \n] {
+  if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)$} $line -> name]} {
+    set iterm [report_iterm $name]
+    if {$iterm eq "NULL"} {
+      error "slew report names an unknown pin $name"
+    }
+    set inst [net_driver_inst $iterm]
+    if {$inst ne "NULL"} {
+      dict set slow_drivers $inst $name
+    }
+  }
+}
+dict for {inst name} $slow_drivers {
+  vt_step $inst -1 "slew over the limit at $name"
+}
+
+# HOLD
+# An endpoint short of hold at any corner takes slower cells on the last
+# stages before it, up to three cells back, while setup at SS stays no worse
+# than it was before this step.
+set floor [expr {min(0.0, [setup_wns])}]
+set ends {}
+foreach scene $scenes {
+  foreach end [find_timing_paths -path_delay min -scenes $scene -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
+    lappend ends [list [$end pin] $scene]
+  }
+}
+set fixed 0
+foreach entry $ends {
+  lassign $entry pin scene
+  set iterm [sta::sta_to_db_pin $pin]
+  for {set depth 0} {$depth < 3 && $iterm ne "NULL"} {incr depth} {
+    set slack [[lindex [find_timing_paths -path_delay min -scenes $scene -to $pin -group_path_count 1] 0] slack]
+    if {$slack >= 0} {
+      incr fixed
+      break
+    }
+    set inst [net_driver_inst $iterm]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock]} break
+    while {$slack < 0 && [vt_step $inst 1 [format "hold %.1f ps at %s, %s" [expr {1e12 * $slack}] $scene [get_full_name $pin]]]} {
+      if {[setup_wns] < $floor} {
+        vt_step $inst -1 "undone: setup"
+        break
+      }
+      set slack [[lindex [find_timing_paths -path_delay min -scenes $scene -to $pin -group_path_count 1] 0] slack]
+    }
+    set iterm NULL
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL" && [[$input getNet] getSigType] ni {CLOCK POWER GROUND}} {
+        set iterm $input
+        break
+      }
+    }
+  }
+}
+close $swaps
+puts "hold: [llength $ends] endpoints short, $fixed met"
+
+timing_summary $stage_dir/timing_after.rpt
+report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 -digits 1 > $stage_dir/worst_paths.rpt
+report_checks -path_delay min -scenes fast -group_path_count 10 -endpoint_path_count 1 -digits 1 >> $stage_dir/worst_paths.rpt
+
 save_stage

@@ -1,0 +1,146 @@
+Closure of the routed design by class
+=====================================
+
+Runs 15 to 18 take the misses of run 12's sign-off one class at a time, each
+at the stage that makes it, and carry them together into one detailed route.
+Runs 13 and 14 (clock tree balanced by branch) are the clock part of this
+work. Runs 15 to 18 ran from ``make`` in one build folder at 8 threads,
+except run 15 (4 threads).
+
+Slew at global route (run 15)
+-----------------------------
+
+Run 12's sign-off found 296 pins over the 320 ps slew limit at SS, most of
+them on data nets that left a flop's QN or a placement buffer and ran on M2
+and M3 (``rd_data[308]`` QN 432.7 ps, ``place8862/A`` 468.5 ps). The
+placement estimate had called them short. The global-route stage now runs
+``repair_design`` with a 20% slew margin on the routed parasitics before the
+setup repair, and the route stage does the same after its own global route.
+On run 12's tree (83a7e0e, 4 threads) it found 139 slew violations and
+inserted 228 buffers; setup and hold before repair were unchanged (-104.5 ps,
+-32.5 ps at FF).
+
+Placement (runs 16 to 18)
+-------------------------
+
+- Pin-side keep-out. Every macro's rows are cut 4 um deep in front of its
+  pin face (``MACRO_PIN_KEEPOUT``), 2 um beyond the halo. Run 12's seven M4
+  spacing markers stood beside bank 0's pins where cells sat against them.
+  The floorplan check has a rule and a failing case for it.
+- ``rel_tready`` tree. The placer had built the 1,125 enables as a BUFx24
+  driving 126 loads, with a 180 ps last stage once routed. The place stage
+  now removes those buffers and builds a tree of fanout 6 by location over
+  the enables along the east edge, held by ``dont_touch`` through repair.
+  The path to the output register went from +18.9 to +167.0 ps at placement.
+- Ring node fence. The 99 ``ring_clk`` registers had spread from y = 3 to
+  151 um, and their leaves spanned 140 um. They now sit in an exclusive
+  region over the ring pins on the south edge.
+
+.. code-block:: text
+
+   place/rel_tready_tree.rpt
+   level 2: 6 nets, fanout 6 to 6, widest net 50.1 um (half perimeter)
+   level 3: 36 nets, fanout 5 to 6, widest net 20.7 um (half perimeter)
+   level 4: 214 nets, fanout 5 to 6, widest net 16.1 um (half perimeter)
+
+Small-SRAM supply grid
+----------------------
+
+The IR miss sat only at the supply pins of the two slot tables and the
+descriptor SRAM. The core mesh crossed each with one to three M5 straps per
+net, so each SRAM's 5.2 mA passed a few M5-M6 vias and up to 2 um of its
+96 nm M4 stripes. They now have a macro grid of their own with M5 strap
+pairs at 1.08 um. The table of straps and vias per SRAM and the scratch
+evaluation on run 12's database (2.15% VDD, 2.04% VSS) are in the IR change
+table (runs/ir-changes.rst, row 2).
+
+Clock tree and global route (runs 16 to 18)
+-------------------------------------------
+
+The clock stage of runs 13 and 14 on the new placement (e0db989) removed 8
+builder delay buffers and added 513 of its own:
+
+.. code-block:: text
+
+   balance round 0: sinks from 366.2 to 531.3 ps, target 531.3, 386 nodes delayed, 413 buffers
+   balance round 3: sinks from 503.8 to 539.7 ps, target 531.3, 0 nodes delayed, 513 buffers
+   [INFO RSZ-0032] Inserted 19846 hold buffers.
+
+Run 16 stopped in global route because its script was edited while the
+tool was reading it; its figures before repair are those of run 18. Run 17
+balanced the tree a second time on the global route's parasitics inside the
+global-route stage. The spread of the sink arrivals at SS was 494.3 to
+544.9 ps before that balancing, so it had little to gain, and the edits left
+the resizer's parasitics inconsistent:
+
+.. code-block:: text
+
+   [ERROR EST-0104] inconsistent parasitics state
+
+Run 18 (1ff8304) keeps the tree as the clock stage builds it and reports the
+spread and the clock slew at global route instead.
+
+.. list-table::
+   :header-rows: 1
+
+   * - At global route, before repair
+     - Run 15 (run 12's tree)
+     - Run 18
+   * - Setup WNS at SS
+     - -104.5 ps
+     - -64.9 ps
+   * - Setup TNS at SS
+     - -20.81 ns
+     - -3.75 ns
+   * - Hold WNS at SS / FF
+     - -52.6 / -32.5 ps
+     - +4.4 / +2.1 ps
+   * - Clock arrival spread at SS (registers and SRAMs)
+     - not measured
+     - 48.2 ps (495.7 to 543.9)
+   * - Worst clock slew at SS
+     - not measured
+     - 84.9 ps (channel B data register)
+   * - Hold delay cells added
+     - 3,009
+     - 147
+   * - Setup WNS after repair
+     - not kept
+     - +0.05 ps
+
+ECO with rerouting on run 12 (runs 19 and 20)
+---------------------------------------------
+
+A first ECO stage was tried on run 12's routed database before the new
+placement existed. It extracts the routed design, runs ``repair_design``
+with a 25% slew margin, and puts HB4xp67 delay cells next to each endpoint
+within 8 ps of a hold miss, limited by the endpoint's setup slack at SS.
+
+Run 12's slew misses at SS were 296 pins on 79 nets, none on a hold delay
+chain: 106 pins on the QN nets of scan flops (SDFHx1, the only size)
+driving 40 to 75 um, 94 pins on three high-fanout placement buffers (one of
+them the old ``rel_tready`` BUFx24), 45 pins behind INVx1 cells on 45 to
+90 um nets, 35 behind undersized buffers on 75 to 123 um nets, and 16 behind
+AO221x1 and XNOR2x2 cells. The 148 hold misses at FF were nearly all
+``u_intake.pin_data[*]`` through an INVx1 to ``i1_data[*]``, with the
+capture clock 67 ps after the launch clock.
+
+The edits added 644 cells (285 slew buffers, 359 delay cells) and changed
+1,380 nets. Both detailed routes failed. The first (4 threads) was killed
+for lack of memory at 28.4 GB, 10% into the first pass, while other runs
+shared the machine. The second (8 threads) had 1,288,152 markers at 30% of
+the first pass and 43.3 GB, and was stopped. Track assignment covered as
+many wires as the full route, so the router was routing every net again over
+its old wires. No ECO database came out of either run, and the rerouting ECO
+was set aside. The ECO stage that followed (``flow/eco.tcl``) changes only
+threshold-voltage flavours, which keep every footprint, pin and wire.
+
+Quieter workload
+----------------
+
+The power and IR check on run 12's database with a quieter workload
+(``+load=quiet``) gave 113.90 mW against 128.98 mW, and a mean drop 15 to 16%
+lower, while the worst drop moved only from 3.396% to 3.354% (VDD) and from
+2.906% to 2.855% (VSS), because it sat at the small SRAMs, whose stated
+current is the same in both runs. The figures and the method are in the
+integration notes, section Quieter workload.
