@@ -80,11 +80,17 @@ proc vt_step {inst step reason} {
   return 1
 }
 
-# Pins in reports may carry escaped brackets.
+# Pins in reports may carry escaped brackets, and the database may keep them
+# escaped in instance names.
 proc report_iterm {name} {
   set name [string map {\\ ""} $name]
   set split [string last / $name]
-  set inst [[ord::get_db_block] findInst [string range $name 0 [expr {$split - 1}]]]
+  set inst_name [string range $name 0 [expr {$split - 1}]]
+  set block [ord::get_db_block]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\[ \\[ \] \\]} $inst_name]]
+  }
   if {$inst eq "NULL"} {
     return NULL
   }
@@ -115,22 +121,67 @@ proc setup_wns {} {
 repair_timing -setup -sequence vt_swap -repair_tns 100
 
 # CLOCK SLEW
-# The limit is 60 ps at TT. The slews read here are the worst of the three
-# corners, which is SS, where a clock pin runs about a third slower than at
-# TT, so every buffer whose clock pins pass 75 ps gets the faster flavour of
-# the same footprint, which has a stronger output.
-set leaf_drivers [dict create]
-foreach pin [all_registers -clock_pins] {
+# The limit is 60 ps at TT. Leaf wires set most of a clock pin's slew, so TT
+# reads only about a tenth below SS (run 18: 62.7 ps at TT, at most 70.8 ps
+# at SS), and the TT slews come from a session of that corner alone. Every
+# buffer that drives a clock pin over 57 ps there, and the buffer that feeds
+# it, take the SLVT flavour of the same footprint, which has a stronger
+# output.
+proc typical_clock_slews {db report} {
+  set script [open $::stage_dir/clock_slew.tcl w]
+  puts $script {source $::env(FLOW_DIR)/setup.tcl}
+  puts $script {load_stage}
+  puts $script "read_spef $::stage_dir/$::design.spef"
+  puts $script {set ::clock_tree_built 1}
+  puts $script {read_constraints $::env(FLOW_DIR)/constraints/func.sdc}
+  puts $script {set_propagated_clock [all_clocks]}
+  puts $script "set out \[open $report w\]"
+  puts $script {foreach pin [all_registers -clock_pins] {
   set slew [get_property $pin slew_max]
-  if {$slew > 75.0} {
-    set inst [net_driver_inst [sta::sta_to_db_pin $pin]]
-    if {$inst ne "NULL" && (![dict exists $leaf_drivers $inst] || [dict get $leaf_drivers $inst] < $slew)} {
-      dict set leaf_drivers $inst $slew
+  if {$slew > 57.0} {
+    puts $out [format "%s %.1f" [get_full_name $pin] $slew]
+  }
+}
+close $out}
+  close $script
+  set saved [list $::env(INPUT) $::env(FLOW_CORNERS)]
+  set ::env(INPUT) $db
+  set ::env(FLOW_CORNERS) typical
+  exec openroad -no_init -no_splash -exit -threads $::env(THREADS) $::stage_dir/clock_slew.tcl > $::stage_dir/clock_slew.log 2>@ stderr
+  lassign $saved ::env(INPUT) ::env(FLOW_CORNERS)
+  set pins {}
+  set file [open $report]
+  foreach line [split [string trim [read $file]] \n] {
+    if {$line eq ""} continue
+    if {![regexp {^(\S+) ([0-9.]+)$} $line -> name slew]} {
+      error "unreadable line in $report: $line"
     }
+    lappend pins [list $name $slew]
+  }
+  close $file
+  return $pins
+}
+
+set leaf_drivers [dict create]
+foreach entry [typical_clock_slews $stage_dir/renamed.odb $stage_dir/clock_slew_before.rpt] {
+  lassign $entry name slew
+  set iterm [report_iterm $name]
+  if {$iterm eq "NULL"} {
+    error "clock slew report names an unknown pin $name"
+  }
+  set inst [net_driver_inst $iterm]
+  if {$inst ne "NULL" && (![dict exists $leaf_drivers $inst] || [dict get $leaf_drivers $inst] < $slew)} {
+    dict set leaf_drivers $inst $slew
   }
 }
 dict for {inst slew} $leaf_drivers {
-  vt_step $inst -1 [format "clock slew %.1f ps at SS" $slew]
+  set reason [format "clock slew %.1f ps at TT" $slew]
+  while {[vt_step $inst -1 $reason]} {}
+  set input [$inst findITerm A]
+  set feed [expr {$input eq "NULL" ? "NULL" : [net_driver_inst $input]}]
+  if {$feed ne "NULL"} {
+    while {[vt_step $feed -1 "feeds [$inst getName], $reason"]} {}
+  }
 }
 
 # DATA SLEW
@@ -202,3 +253,5 @@ report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_c
 report_checks -path_delay min -scenes fast -group_path_count 10 -endpoint_path_count 1 -digits 1 >> $stage_dir/worst_paths.rpt
 
 save_stage
+set over [typical_clock_slews $stage_dir/$design.odb $stage_dir/clock_slew_after.rpt]
+puts "clock pins over 57 ps at TT: [llength [dict keys $leaf_drivers]] drivers before, [llength $over] pins after"
