@@ -144,3 +144,163 @@ lower, while the worst drop moved only from 3.396% to 3.354% (VDD) and from
 2.906% to 2.855% (VSS), because it sat at the small SRAMs, whose stated
 current is the same in both runs. The figures and the method are in the
 integration notes, section Quieter workload.
+
+Detailed route and eco stage (run 18)
+-------------------------------------
+
+The route stage's own global route and repair gave setup +0.1 ps at SS and
+hold +1.8 ps at FF, so detailed routing started. It took 2 h 03 min at 8
+threads and peaked at 40.7 GB, close to run 12 (2 h 14 min). The markers by
+iteration were 31,716, 5,084, 3,650, 110, 10, 8, 8 and 7.
+
+The seven markers that remain are the same kind as run 12's, and the
+pin-side keep-out did not touch their cause. Each lies between the
+``rdata[0]`` pin of an SRAM and the SRAM that abuts it from above, at
+y = 86.16 um in the bank columns and y = 170.16 um under the north strip:
+
+.. code-block:: text
+
+   violation type: Metal Spacing
+     srcs: inst:u_holding.g_bank\[0\].u_sram_high.u_macro net:u_holding.g_bank\[0\].u_sram_low.rdata\[0\]
+     bbox = (111.4180, 86.1600) - (111.4420, 86.2080) on Layer M4
+
+The ``rdata[0]`` pin sits at the macro's top edge, so its M4 access wire is
+within spacing of the next macro's M4 obstruction wherever two macros are
+stacked without a gap. No placement of standard cells changes that. The fix
+is a gap between stacked macros in the floorplan, which needs a new
+placement and detailed route and was not run.
+
+The eco stage read the routed design with extracted parasitics at all three
+corners, as sign-off reads it. Before it, the rename of the 258 nets that
+share an instance's name was needed: their SPEF nodes had read as pins of
+the ``rel_tready`` tree buffers (STA-1652), and those nets lost their
+parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Eco stage, run 18
+     - Before
+     - After
+   * - Setup WNS at SS / FF / TT
+     - +2.0 / +189.1 / +142.1 ps
+     - +2.0 / +189.1 / +142.1 ps
+   * - Hold WNS at SS / FF / TT
+     - +7.4 / -2.1 / +6.8 ps
+     - +7.4 / +0.7 / +8.6 ps
+   * - Hold endpoints short
+     - 3 at FF
+     - 0
+   * - Slew misses at any corner
+     - 0
+     - 0
+   * - Flavour swaps
+     -
+     - 2 leaf clock buffers LVT to SLVT (75.3 and 75.7 ps at SS), 3 input
+       buffers LVT to RVT (hold)
+
+Sign-off of run 18
+------------------
+
+The full ``make signoff`` on a clean checkout of 53b2d57 ended SIGNOFF FAIL
+with 26 checks passed, one failed and one open:
+
+.. code-block:: text
+
+   FAIL  clocks       14 of 16 items passed, 1699 s
+           fail slew/func/TT: 62.708 ps (at most 60), u_holding.g_bank[2].u_sram_low.wdata[63]$_DFF_P_/CLK; 11 of 19747 pins over
+   OPEN  routing      5 of 6 items passed, 2667 s
+   SIGNOFF FAIL lieksa_rrm (not signed off): 26 passed; failed: clocks; open: routing
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off figure
+     - Run 12 (861239d)
+     - Run 18 (53b2d57)
+   * - Setup WNS, func SS / TT / FF
+     - -45.9 / +49.2 / +90.7 ps
+     - +4.7 / +142.2 / +189.0 ps
+   * - Setup WNS, shift SS
+     - +33.1 ps
+     - +80.8 ps
+   * - Hold WNS, SS / TT / FF (both modes)
+     - -19.3 / -19.0 / -21.2 ps
+     - +7.4 / +8.6 / +0.5 ps
+   * - Pins over the slew limit, SS / TT / FF
+     - 296 / 111 / 143
+     - 0 / 0 / 0
+   * - Clock pins over 60 ps at TT
+     - 21 (ring_clk, 178.9 ps)
+     - 11 (clk, 62.7 ps)
+   * - Clock skew (sign-off's figure) and port register skew at SS
+     - not recorded
+     - 52.7 ps, 26.1 ps
+   * - IR drop VDD / VSS
+     - 3.40% / 2.91%
+     - 2.10% / 1.99%
+   * - Router markers
+     - 7
+     - 7
+   * - Power with the workload
+     - 129.0 mW
+     - 124.6 mW
+   * - Cells routed (without fillers)
+     - 106,418
+     - 111,794
+   * - Utilization routed
+     - 52.3%
+     - 52.5%
+
+The 11 clock pins over the limit sit on two leaves, the channel B data leaf
+and the bank 2 write leaf, both on M2 and M3 wires. At SS the worst clock
+pin reads 70.8 ps, only about a tenth above TT, so the leaf wire and not the
+driver sets the slew.
+
+Clock slew in the eco stage (run 21)
+------------------------------------
+
+The eco stage now reads the TT clock slews in a session of that corner alone
+and gives every buffer that drives a clock pin over 57 ps, and the buffer
+that feeds it, the SLVT flavour. Run on run 18's routed database in a
+scratch folder, it swapped three leaf buffers and their three feeders. In
+that session's own TT timing the worst pin went from 65.0 to 62.7 ps, and 17
+pins stayed over 57 ps; sign-off read the same pin 2.3 ps lower than this
+session before the swaps. So the swaps take about 2.3 ps off, not enough to
+meet 60 ps with margin, and the database was not signed off. A leaf that is
+split or driven by a larger buffer needs a new placement of its buffers and
+a detailed route, which the rerouting ECO cannot yet do (runs 19 and 20).
+
+Classes after run 18
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Cause found
+     - State after run 18
+   * - Clock tree, skew
+     - builder's delay chains, leaf padding, SRAM pins early
+     - skew 52.7 ps (sign-off's figure), own script in the table below
+   * - ring_clk tree
+     - ring node spread over 148 um
+     - met (no ring_clk pin over 60 ps)
+   * - Setup on ``rel_tready``
+     - BUFx24 over 126 loads, capture on early leaves
+     - met (+4.7 ps worst setup, not on ``rel_tready``)
+   * - Hold
+     - leaves of a flop pair far apart
+     - met (+0.5 ps at FF)
+   * - Slew
+     - long M2 and M3 nets behind weak drivers
+     - met (0 pins over)
+   * - Routing
+     - ``rdata[0]`` pin at the edge of a macro that another abuts
+     - open, 7 markers; the keep-out was aimed at the wrong cause
+   * - IR drop
+     - few M5 straps and vias over the small SRAMs
+     - met (2.10% and 1.99%)
+   * - Clock slew at TT (new)
+     - leaf wires on two wide leaves
+     - open, 62.7 ps on 11 pins

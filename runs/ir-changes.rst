@@ -43,6 +43,17 @@ the worst drop of each rail and where it lies, setup and hold WNS of mode
      - -45.9 / +89.7 ps
      - -19.3 / -21.2 ps
      - ``runs/ir/02-small-sram-grid/``
+   * - 3
+     - small-SRAM grid routed; new clock tree (branch balancing, root buffer
+       at the pin, SRAM leaf buffers); two leaf clock buffers to SLVT in the
+       eco stage
+     - 53b2d57
+     - run 18 routed, full sign-off
+     - 2.10% at ``u_slots.u_sram_high.u_macro``
+     - 1.99% at ``u_slots.u_sram_low.u_macro``
+     - +4.7 / +189.0 ps
+     - +7.4 / +0.5 ps
+     - ``runs/ir/03-run18/``
 
 Row 1: run 12
 -------------
@@ -243,3 +254,22 @@ Not checked for row 2:
 * Routing. The scratch copy keeps run 12's signal wires, and about 31 signal
   nets have M5 wires across the new straps, so it is no valid layout. Only
   the next full run from the power-grid stage routes around them.
+
+Row 3: run 18
+-------------
+
+Run 18 is the first routed design with the small-SRAM grid, and it also
+carries the new clock tree and the eco stage's flavour swaps, so the maps
+were drawn again. The full sign-off passes IR:
+
+.. code-block:: text
+
+   drop/VDD pass 2.0991 % (at most 2.4), 14.7 mV at u_slots.u_sram_high.u_macro (155.761, 173.28)
+   drop/VSS pass 1.9943 % (at most 2.4), 14 mV at u_slots.u_sram_low.u_macro (170.391, 172.896)
+
+The worst points are still at the slot tables, within 0.05 points of the
+scratch figure of row 2. Power with the workload is 124.6 mW against
+129.0 mW in run 12, of which 82.0 mW is the SRAMs' stated figure in both;
+clock power fell from 11.1 to 6.2 mW with the smaller tree. Setup and hold
+in the table are sign-off's, mode ``func``, on the same database.
+

@@ -11,7 +11,9 @@ ran from ``make`` with the working trees that the commit column describes,
 and run 12's fill was finished on its saved database after a fix to the fill
 (record of runs 9 to 12). Runs 13 and 14 ran from ``make`` at 4 threads on
 run 12's scan database, and their slack at global route was timed in a
-session that routes the stage's database again.
+session that routes the stage's database again. Runs 19 and 20 ran the first
+ECO stage on run 12's routed database; their figures are from before the
+edits.
 
 .. list-table::
    :header-rows: 1
@@ -167,6 +169,66 @@ session that routes the stage's database again.
      - not run
      - 111,237
      - 38,038
+   * - 15 slew repair at global route, run 12's tree
+     - 83a7e0e
+     - global route (4 threads); figures before repair
+     - -104.5
+     - -20.81
+     - -32.5
+     - 0
+     - not run
+     - 103,375
+     - 37,620
+   * - 16 keep-outs, rel_tready tree, ring region, small-SRAM grid, new tree
+     - e0db989
+     - global route, stopped (script edited during the run); figures before repair
+     - -64.9
+     - -3.75
+     - +2.1
+     - 0
+     - not run
+     - 111,525
+     - 38,046
+   * - 17 tree balanced again at global route
+     - 5765194
+     - global route, stopped by EST-0104
+     - -64.9
+     - -3.75
+     - +2.1
+     - 0
+     - not run
+     - 111,525
+     - 38,046
+   * - 18 routed, with the eco stage
+     - 1ff8304, eco 53b2d57
+     - final database and GDS, sign-off timing
+     - +4.7
+     - 0
+     - +0.5
+     - 0
+     - 7 router markers
+     - 111,794
+     - 38,085
+   * - 21 eco stage with clock slew read at TT, on run 18
+     - eco.tcl after 53b2d57
+     - eco stage in a scratch folder (6 threads); not signed off
+     - +2.0
+     - 0
+     - +0.7
+     - n/a
+     - n/a
+     - 111,794
+     - 38,085
+   * - 19 and 20 rerouting ECO on run 12
+     - be7c761
+     - eco detailed route, killed (memory) and stopped (every net rerouted)
+     - -46.2
+     - -3.16
+     - -21.2
+     - n/a
+     - not finished
+     - 107,073
+     - n/a
 
 Area is the design area that synthesis or placement reports, SRAMs (22,588 um2) included. Records of the runs that
 decided something:
@@ -177,3 +239,4 @@ decided something:
 - Scan, clock tree and global route (runs 6 to 8)
 - Scan by clock leaf, bounded clusters and hold at global route (runs 9 to 12)
 - Clock tree balanced by branch (runs 13 and 14)
+- Closure of the routed design by class (runs 15 to 20)
