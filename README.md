@@ -11,44 +11,51 @@ sign-off under a power-virus load.
 
 ![Routed layout](runs/layout.png)
 
-The block is **not signed off**. It is routed: the flow runs from RTL through
-scan, clock tree, global route with hold repair, detailed route and fill
-(run 12, commit 861239d). The full `make signoff` from a clean checkout of
-that commit ran to its verdict, SIGNOFF FAIL: routing, IR drop, slack, clock
-slew and electrical slew miss their limits, and several rows of the pending
-list were stale and named checks that passed (the list is now corrected).
-Of the project's own scripts, all passed except clock skew. Every miss is
-listed in `signoff/pending` with its figure, and `runs/signoff.csv` holds the
-run's recorded figures (written by `make signoff SIGNOFF_FLAGS=--record`).
+The block is **not signed off**. The full `make signoff` on a clean checkout
+of commit 53b2d57 (run 18, routed with the eco stage) ended SIGNOFF FAIL with
+one failing check: clock slew at TT is 62.7 ps on 11 of 19,747 clock pins,
+against 60 ps. Routing is open with seven M4 spacing markers, each at the
+`rdata[0]` pin of an SRAM that another SRAM abuts from above. Everything
+else passes: setup and hold in both modes at SS, TT and FF, slew and
+capacitance, static IR drop (VDD 2.10%, VSS 1.99% against 2.4%), DRC, LVS,
+equivalence, crossings, gate-level simulation, coverage, mutants and the
+die-area goal. Of the project's own scripts on the same database, all pass
+except clock skew (121.3 ps at SS against 80 ps). Every miss stands in
+`signoff/pending` with its figure, and `runs/signoff.csv`
+holds the run's recorded figures (written by `make signoff
+SIGNOFF_FLAGS=--record`).
 
-The RTL is frozen at commit 173962c. None of the runs after it, up to the
-routed design of run 12, called for an RTL change. From here on, an RTL change
-needs a reason from a report, a review or a failing test.
+The RTL is frozen at commit 173962c. None of the runs after it called for an
+RTL change. From here on, an RTL change needs a reason from a report, a
+review or a failing test.
 
 ## Targets and results
 
+Figures from the sign-off run are from the full `make signoff` on a clean
+checkout of commit 53b2d57 (run 18), unless the row names another run.
+
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Throughput in, every codeword passing | at least 990 beats per 1000 cycles | 1000 | bench `throughput`, commit 173962c |
-| Throughput out | at least 990 beats per 1000 cycles | 1000 | bench `throughput`, commit 173962c |
-| Release latency | at most 8 cycles | 2 | bench `latency`, commit 173962c |
-| Power-virus workload | under 50,000 cycles | 40,293 | bench `workload`, commit 173962c |
-| Coverage | 90% of lines and branches | 100% and 99.4% | `make bench`, commit 173962c |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 16 of 20 | `make bench`, commit 173962c |
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | no negative slack | -45.9 ps, 210 endpoints (rel_tready to rel_tdata[321]); +0.3 ps at global route | full sign-off run on 861239d, run 12 |
-| Hold at SS and FF, 8 ps uncertainty | no negative slack | -21.2 ps at FF (148 endpoints), -19.3 ps at SS (21), u_intake.pin_data to i1_data | full sign-off run on 861239d, open |
-| Routing | M1 to M7 for signals, no overflow, clean | no overflow; 7 metal-spacing markers after detailed route | run 12, open |
-| Cells | about 47,000 planned, 94,000 ceiling on the synthesized netlist | 78,952 synthesized; 106,418 routed (8,419 taps, 3,003 hold delay cells), plus 177,900 fillers | runs 4 and 12 |
-| Utilization | 53% routed | 52.3% | run 12, `make check-routed` |
-| Outline | about 1.6:1 | core 339.98 x 213.30 um = 72,519 um2 (1.59), die 344.3 x 217.6 um | run 5 onwards |
-| SLVT share | at most 35% of cells | 7.3% synthesized, 3.1% routed | runs 4 and 12, `scripts/vt_share.py` |
-| Clock skew, core domain | within 80 ps | 136.0 ps SS, 78.7 ps FF, 99.3 ps TT, set by the SRAM clock pins | run 12, `scripts/clock_skew.tcl`, open |
-| Scan | 16 chains, every flop | 16 chains of 1,309 to 1,312 flops on clk and 99 on ring_clk, stitched by clock leaf; shift simulation passes; chains traced on the routed database | runs 9 and 12 |
-| Slew | at most 320 ps | 296 pins over at SS, worst 468.5 ps | full sign-off run on 861239d, open |
-| Equivalence, LVS, DRC (on the 154 of 770 windows that the command draws), crossings, structure, placement, grid, antenna, gate-level simulation, power, constraints, mutants, coverage | signoff checks | pass | full sign-off run on 861239d |
-| Static IR drop per rail | 3% at 1.25 times power-virus power (2.4% at it) | VDD 3.40%, VSS 2.91% at the power pins of the three north-strip SRAMs; standard cells at most 1.60% and 1.58% (maps in `runs/ir/`) | full sign-off run on 861239d, open |
-| Power with the workload | reported | 129.0 mW (SRAMs as their stated figures) | full sign-off run on 861239d |
-| Clock slew at register pins | at most 60 ps at TT | 178.9 ps at 21 ring_clk pins | full sign-off run on 861239d, open |
+| Throughput in, every codeword passing | at least 990 beats per 1000 cycles | 1000 | bench `throughput`, run 18 sign-off |
+| Throughput out | at least 990 beats per 1000 cycles | 1000 | bench `throughput`, run 18 sign-off |
+| Release latency | at most 8 cycles | 2 | bench `latency`, run 18 sign-off |
+| Power-virus workload | under 50,000 cycles | 40,293 | bench `workload`, run 18 sign-off |
+| Coverage | 90% of lines and branches | 100% of lines, 99.4% of branches | run 18 sign-off |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 16 of 20 in control | run 18 sign-off |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty, both modes | no negative slack | func +4.7 ps SS, +142.2 TT, +189.0 FF; shift +80.8 SS, +370.8 TT, +445.0 FF | run 18 sign-off |
+| Hold at SS, TT and FF, 8 ps uncertainty, both modes | no negative slack | +7.4 ps SS, +8.6 TT, +0.5 FF, in both modes | run 18 sign-off |
+| Slew, capacitance | Liberty limits (320 ps) | no pin over at any corner | run 18 sign-off |
+| Routing | M1 to M7 for signals, no overflow, clean | no overflow; 7 M4 spacing markers, each at the `rdata[0]` pin of an SRAM that another SRAM abuts from above | run 18, open |
+| Cells | about 47,000 planned, 94,000 ceiling on the synthesized netlist | 78,952 synthesized; 111,794 routed, plus fillers | runs 4 and 18 |
+| Utilization | 53% routed | 52.5% | run 18, `make check-routed` |
+| Outline | about 1.6:1, die at most 75,000 um2 | core 339.98 x 213.30 um (1.59), die 344.3 x 217.6 um = 74,927 um2 | run 18 sign-off |
+| SLVT share | at most 35% of cells | 7.3% synthesized, 3.1% routed | run 18, `scripts/vt_share.py` |
+| Clock skew, core domain | within 80 ps | 121.3 ps SS, 64.6 ps FF, 85.9 ps TT over all register and SRAM clock pins, from `cred_valid` (earliest) to the releaser's CRC registers (latest); sign-off's own skew figure is 52.7 ps | run 18, `scripts/clock_skew.tcl`, open |
+| Clock slew at register pins | at most 60 ps at TT | 62.7 ps at 11 of 19,747 pins (channel B data and bank 2 write registers), open | run 18 sign-off |
+| Scan | 16 chains, every flop | 16 chains of 1,309 to 1,311 flops on clk and 99 on ring_clk, stitched by clock leaf; shift simulation passes (SCAN PASS, longest 1,311); chains traced on the routed database | run 18, `make scan-shift`, `make check-routed` |
+| Static IR drop per rail | 3% at 1.25 times power-virus power (2.4% at it) | VDD 2.10%, VSS 1.99% (maps in `runs/ir/03-run18/`) | run 18 sign-off |
+| Power with the workload | reported | 124.6 mW (SRAMs as their stated figures) | run 18 sign-off |
+| Equivalence, LVS, DRC, crossings, structure, placement, grid, gate-level simulation, constraints | signoff checks | pass (DRC: no class of marker beyond a stock block's) | run 18 sign-off |
 
 The run records are in `runs/`, with the table of runs in `runs/runs.rst`.
 
