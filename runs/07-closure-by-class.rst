@@ -282,7 +282,8 @@ Classes after run 18
      - State after run 18
    * - Clock tree, skew
      - builder's delay chains, leaf padding, SRAM pins early
-     - skew 52.7 ps (sign-off's figure), own script in the table below
+     - open: 121.3 ps at SS, 85.9 ps at TT, 64.6 ps at FF by the project's
+       script (sign-off's own figure is 52.7 ps)
    * - ring_clk tree
      - ring node spread over 148 um
      - met (no ring_clk pin over 60 ps)
@@ -304,3 +305,21 @@ Classes after run 18
    * - Clock slew at TT (new)
      - leaf wires on two wide leaves
      - open, 62.7 ps on 11 pins
+
+Clock skew on the routed design
+-------------------------------
+
+The project's skew script measures the spread of the clock arrival over all
+register and SRAM clock pins, without derates. On run 18's final database it
+reads 121.3 ps at SS, against 36 ps at the tree and 48 ps at global route
+by the flow's own measures. The earliest pin, ``cred_valid``, hangs on the
+free register tree (238.9 ps, twelve buffers of about 22 ps). The latest,
+the releaser's CRC registers, are behind the east clock gate (360.2 ps): the
+gate, a BUFx12, two delay buffers and two more levels, each stage 25 to
+31 ps once routed. The gated east subtree became later after detailed
+routing than the balancing had measured, and the balancing is not repeated
+on routed parasitics. Sign-off's own skew figure for the same database is
+52.7 ps, and its port-skew check finds every port register within 26.1 ps
+of the mean arrival, so the two measures differ in what they compare; the
+specification's 80 ps is held here to the global spread.
+
