@@ -9,8 +9,9 @@ the south edge. The ports and registers are fixed in the Lieksa-RRM interface
 specification.
 
 The block is not signed off. Every figure below comes from the routed design
-of run 12 (commit 861239d), and the hand-off views listed at the end were
-written from that database. The open items are listed with their figures.
+of run 18 (commit 53b2d57) unless it names another run, and the hand-off
+views listed at the end were written from that database. The open items are
+listed with their figures.
 
 Outline and pins
 ----------------
@@ -130,14 +131,14 @@ no room for repeater flops, so the chip route must fit in 650 ps without them.
 The mean clock arrival at the block's registers, which the budgets count from,
 is written beside each corner's timing view (``lieksa_rrm_CORNER.latency``),
 measured like the views with a sharp clock edge at the pin. For the routed
-design of run 12 it is:
+design of run 18 it is:
 
 ==========  ============  ==============
 Corner      ``clk``       ``ring_clk``
 ==========  ============  ==============
-slow        458.7 ps      117.8 ps
-typical     348.9 ps      94.6 ps
-fast        285.4 ps      80.9 ps
+slow        436.2 ps      61.6 ps
+typical     329.4 ps      47.3 ps
+fast        268.3 ps      39.1 ps
 ==========  ============  ==============
 
 The chip's clock tree must clock the registers on the other side of each
@@ -297,27 +298,20 @@ each run's voltage files.
 Open items
 ----------
 
-The full sign-off run of the routed design of run 12 (commit 861239d) ended
-in SIGNOFF FAIL. These misses stand, and each has a row in the pending list:
+The full sign-off run of the routed design of run 18 (commit 53b2d57) ended
+in SIGNOFF FAIL on one check, with one more open. Each has a row in the
+pending list:
 
-- Static IR. VDD 3.40% and VSS 2.91% against 2.4%, both at the power pins of
-  the three north-strip SRAMs (the descriptor SRAM and the slot table). The
-  standard cells reach at most 1.60% (VDD) and 1.58% (VSS).
-- Setup. -45.9 ps at the slow corner, from ``rel_tready`` to
-  ``rel_tdata[321]``, 210 endpoints, -3.11 ns in all. Until this is fixed,
-  the chip should give ``rel_tready`` no more than 404 ps outside the block.
-- Hold. -21.2 ps at the fast corner (148 endpoints) and -19.3 ps at the slow
-  one (21). The worst path is inside the intake's first two stages
-  (``u_intake.pin_data[197]`` to ``i1_data[197]``).
-- Clock slew. 178.9 ps at the typical corner against 60 ps, at 21 of 19,747
-  clock pins, all on the ``ring_clk`` tree.
-- Slew. 296 pins over 320 ps at the slow corner (143 at the fast, 111 at the
-  typical), the worst 468.5 ps.
-- Routing. 7 M4 metal-spacing markers beside the pins of
-  ``u_holding.g_bank[0].u_sram_high``, near (111.4, 86.2) um.
-- Clock skew in the core domain. 136.0 ps at the slow corner, 78.7 ps at the
-  fast and 99.3 ps at the typical, against 80 ps, set by the early SRAM clock
-  pins (the project's own skew script).
+- Clock slew. 62.7 ps at the typical corner against 60 ps, at 11 of 19,747
+  clock pins, on the channel B data leaf and the bank 2 write leaf of
+  ``clk``. Timing at every corner includes these slews.
+- Routing. 7 M4 metal-spacing markers, each between the ``rdata[0]`` pin of
+  an SRAM and the SRAM stacked on top of it (at y = 86.16 um in the bank
+  columns and y = 170.16 um under the north strip).
+
+Setup, hold, slew, IR drop and the rest of sign-off pass on that database.
+The margins are small: setup +4.7 ps at the slow corner and hold +0.5 ps at
+the fast corner, inside the block.
 
 These points also limit what the views can be used for:
 
