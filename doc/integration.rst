@@ -319,16 +319,13 @@ These points also limit what the views can be used for:
   empty cells in the GDS, and their power and timing are estimates: one
   typical timing view with twice the cells' derate, and 6 mW or 0.8 mW of
   stated power each.
-- The view check reads the ``rel_tready`` setup path 84 ps more
-  optimistically than sign-off (+38.1 ps against -45.9 ps at the slow
-  corner). The handed netlist, slow SPEF and ``func`` SDC, timed flat, read
-  -46.4 ps, so the parasitics are not the cause. The difference is where the
-  outside delay starts. The SDC starts it at the late, derated clock arrival
-  of one reference register (571.9 ps, with the port driver on ``clk``),
-  which gets no reconvergence credit against the capture clock. The view
-  check starts it at the mean arrival (458.7 ps, with a sharp edge). The chip
-  should time ``rel_tready`` flat, with the netlist, SPEF and SDC, until the
-  setup miss is fixed.
+- The Liberty views count the outside delay from the mean clock arrival with
+  a sharp edge, while the SDC counts it from one reference register's late,
+  derated arrival with the port driver on ``clk``. The views are therefore
+  more optimistic on the tightest port paths: on run 18 the slow view gives
+  ``rel_tready`` +80.3 ps, while sign-off's setup slack over all paths is
+  +4.7 ps. The chip should time ``rel_tready`` flat, with the netlist, SPEF
+  and SDC.
 - No scan pattern set or fault coverage exists for the block.
 
 Hand-off views
@@ -370,11 +367,14 @@ Each Liberty view must read into OpenSTA and meet the specification's port
 budgets at its corner, counted from that corner's mean clock arrival. The
 netlist must read into OpenSTA with the slow SPEF, leaving no connected
 driver without parasitics, and with both modes' SDC, leaving no name
-unresolved. On the views of run 12 it passes, and the flat timing reads
--46.4 ps of setup and -19.3 ps of hold at the slow corner, against
-sign-off's -45.9 ps and -19.3 ps.
-The manifest of the hand-off of run 12 is kept as an example in
-``doc/handoff_manifest_run12.txt``, as ``scripts/manifest.py`` wrote it.
+unresolved. On the views of run 18 it passes, and the flat timing reads
++1.7 ps of setup and +7.4 ps of hold at the slow corner, against sign-off's
++4.7 ps and +7.4 ps. The Liberty views meet every budget at every corner;
+the worst setup is +80.3 ps at ``rel_tready`` (slow) and the worst hold
++34.8 ps at ``in_data[18]`` (fast). The manifest of the hand-off of
+run 18 is kept as an example in ``doc/handoff_manifest_run18.txt``, as
+``scripts/manifest.py`` wrote it; its ``views_commit`` line says that the
+checkout held an uncommitted sign-off record when the views were written.
 
 ``make check-views-cases`` spoils one view at a time (``tests/cases/views_*``)
 and expects that check to fail.
