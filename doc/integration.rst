@@ -171,7 +171,7 @@ Chains   Clock         Flops a chain
   next edge.
 - Capture runs with ``scan_en`` low. No pattern set or fault coverage figure
   exists for the block, and the chip's pattern generation supplies them. A
-  shift through every chain has been simulated on the final netlist (run 12).
+  shift through every chain has been simulated on the final netlist (run 18).
 
 Channel sequencers
 ------------------

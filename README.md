@@ -78,8 +78,8 @@ slack as run 5.
 | `make early` | `signoff run --early` on the placed database |
 | `make model` | the two Murphi models of the ordering and replay protocol (outside CI) |
 | `make xcheck`, `make check-cases` | four-state check; bad-input cases of the own checks |
-| `make final` | the stages after placement: scan, clock tree with chain stitching, global route with hold repair, detailed route, final database and GDS |
-| `make signoff` | every stage, then the full `signoff` run and the project's own scripts: floorplan and scan rules on the placed and routed databases, SLVT share, four-state check, scan shift, clock skew, IR maps (hours; outside CI) |
+| `make final` | the stages after placement: scan, clock tree with chain stitching, global route with slew and hold repair, detailed route, the eco stage (threshold-voltage swaps on the routed database), final database and GDS |
+| `make signoff` | every stage, then the full `signoff` run and the project's own scripts: floorplan and scan rules on the placed and routed databases, SLVT share, four-state check, scan shift, clock skew, IR maps, the hand-off views and their read-back (hours; outside CI) |
 | `make handoff` | routed database, GDS, abstract LEF, Liberty and SPEF for each corner, netlist, both modes' constraints, the workload's activity and IR maps, and a manifest, under `build/lieksa_rrm/handoff` |
 | `make check-views` | reads the hand-off views back: ports and pin edges, Liberty port timing against the budgets, GDS top cell |
 
