@@ -23,7 +23,9 @@ die-area goal. Of the project's own scripts on the same database, all pass
 except clock skew (121.3 ps at SS against 80 ps). Every miss stands in
 `signoff/pending` with its figure, and `runs/signoff.csv`
 holds the run's recorded figures (written by `make signoff
-SIGNOFF_FLAGS=--record`).
+SIGNOFF_FLAGS=--record`). Since that run the eco stage also reads clock slew
+at TT (commit a3d22bc, run 21); `make` reruns the eco and final stages from
+run 18's routed database for it, and that database has not been signed off.
 
 The RTL is frozen at commit 173962c. None of the runs after it called for an
 RTL change. From here on, an RTL change needs a reason from a report, a
