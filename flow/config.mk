@@ -31,6 +31,11 @@ export MACRO_HALO     = 2
 # clearance before it turns; 2 um beyond the halo leaves about 40 M5 and 55 M3
 # tracks free of cell pin access, over which the router staggers those turns.
 export MACRO_PIN_KEEPOUT = 4
+# Stacked macros stand this far apart (20 M4 tracks). Abutted, the lowest
+# signal pin of the upper SRAM (rd_out[0], at its bottom edge on M4) came
+# within M4 spacing of the lower SRAM's M4 obstruction, and the router left
+# a spacing marker at each of the seven stacks.
+export MACRO_STACK_GAP = 0.96
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export CLOCK_LAYER    = M5

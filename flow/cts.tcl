@@ -111,8 +111,17 @@ proc free_leaves {root} {
 # reached 179 ps of clock slew once routed. The registers of each wide leaf
 # are grouped within 20 um, and every group away from the leaf buffer gets a
 # buffer of its own at its centre, fed by the same leaf net.
-proc split_leaf {net reach} {
+#
+# With a feed net and a master, each group's buffer is of that master and
+# hangs on the feed net instead, beside the leaf buffer, so that the group
+# keeps the leaf's level in the tree; a leaf buffer left without sinks then
+# goes.
+proc split_leaf {net reach {feed ""} {master ""} {prefix ring_clock}} {
   set block [ord::get_db_block]
+  if {$feed eq ""} {
+    set feed $net
+    set master BUFx4_ASAP7_75t_$::primary_vt
+  }
   set driver [net_driver $net]
   lassign [$driver getAvgXY] found driver_x driver_y
   set sinks {}
@@ -148,13 +157,13 @@ proc split_leaf {net reach} {
       set sum_x [expr {$sum_x + [lindex $member 1]}]
       set sum_y [expr {$sum_y + [lindex $member 2]}]
     }
-    set index [incr ::ring_buffers]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_$::primary_vt] ring_clock_buffer_$index]
+    set index [incr ::split_buffers($prefix)]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${prefix}_buffer_$index]
     $buffer setLocation [expr {int($sum_x / [llength $members])}] [expr {int($sum_y / [llength $members])}]
     $buffer setPlacementStatus PLACED
-    set leaf [odb::dbNet_create $block ring_clock_$index]
+    set leaf [odb::dbNet_create $block ${prefix}_$index]
     $leaf setSigType CLOCK
-    [$buffer findITerm A] connect $net
+    [$buffer findITerm A] connect $feed
     [$buffer findITerm Y] connect $leaf
     foreach member $members {
       set iterm [lindex $member 0]
@@ -163,9 +172,20 @@ proc split_leaf {net reach} {
     }
     incr split
   }
+  set left 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr left
+    }
+  }
+  if {$left == 0 && $feed ne $net} {
+    odb::dbInst_destroy [$driver getInst]
+    odb::dbNet_destroy $net
+  }
   return $split
 }
-set ring_buffers 0
+set split_buffers(ring_clock) 0
+set split_buffers(clock_split) 0
 set reach [expr {20 * [$block getDbUnitsPerMicron]}]
 foreach net [$block getNets] {
   if {[string match clknet_*ring_clk [$net getName]]} {
@@ -175,6 +195,51 @@ foreach net [$block getNets] {
     }
   }
 }
+
+# WIDE REGISTER LEAVES
+# The builder's sink clusters are meant to stay within 25 um, yet on run 18 a
+# few clk leaves behind the holding buffer's clock gates spread their
+# registers over 90 to 110 um (the channel B data leaf and the bank 2 write
+# leaf), and their M2 and M3 wires set 62.7 ps of clock slew at TT against
+# 60. The registers of every clk leaf whose clock pins span more than 50 um
+# (half perimeter) are grouped within 20 um as above, and each group away
+# from the leaf buffer gets a buffer of the leaf buffer's size on the net
+# that feeds the leaf buffer.
+proc sink_span {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {![llength $xs]} {
+    return 0
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  return [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]
+}
+set span_limit [expr {50 * [$block getDbUnitsPerMicron]}]
+set wide_leaves {}
+foreach net [$block getNets] {
+  if {[string match clknet_leaf_* [$net getName]] && ![string match *ring_clk [$net getName]]
+      && [sink_span $net] > $span_limit} {
+    lappend wide_leaves $net
+  }
+}
+set wide_report [open $stage_dir/wide_leaves.rpt w]
+foreach net $wide_leaves {
+  set driver [net_driver $net]
+  set line [format "%s: %.1f um span" [$net getName] [ord::dbu_to_microns [sink_span $net]]]
+  set split [split_leaf $net $reach [[[$driver getInst] findITerm A] getNet] [[[$driver getInst] getMaster] getName] clock_split]
+  puts $wide_report "$line, $split register groups on buffers of their own"
+}
+close $wide_report
+puts "[llength $wide_leaves] wide clk leaves split with $split_buffers(clock_split) buffers"
+puts [exec cat $stage_dir/wide_leaves.rpt]
 
 # SRAM CLOCK PINS ON THE TREE
 # Each SRAM gets a leaf buffer of its own, fed by the same net as the
@@ -309,7 +374,7 @@ foreach inst [$block getInsts] {
   }
   incr cells
   set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight]}]
-  if {[string match clk* [$inst getName]] || [string match clock_delay* [$inst getName]] || [string match sram_clock* [$inst getName]]} {
+  if {[string match clk* [$inst getName]] || [string match clock_delay* [$inst getName]] || [string match sram_clock* [$inst getName]] || [string match clock_split* [$inst getName]]} {
     incr clock_buffers
   }
 }

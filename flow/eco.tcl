@@ -27,6 +27,7 @@ puts "$renamed nets renamed apart from instances"
 write_db $stage_dir/renamed.odb
 set script [open $stage_dir/extract.tcl w]
 puts $script "read_db $stage_dir/renamed.odb"
+puts $script "foreach {layer ohms} {[via_resistances]} { \[\[ord::get_db_tech\] findLayer \$layer\] setResistance \$ohms }"
 puts $script "define_process_corner -ext_model_index 0 X"
 puts $script "extract_parasitics -ext_model_file $platform/rcx_patterns.rules"
 puts $script "write_spef $stage_dir/$design.spef"

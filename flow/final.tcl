@@ -57,6 +57,7 @@ exec $::env(PYTHON_EXE) -c $picture $stage_dir/$design.gds $stage_dir/$design.pn
 
 # FINAL TIMING
 # Extracted at each corner from the kit's rules, for the stage record only.
+set_via_resistances
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $stage_dir/$design.spef

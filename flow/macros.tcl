@@ -28,7 +28,9 @@ proc snap {value step} {
 # Each bank is a column of its two SRAMs, flush with the south core edge. Bank
 # 0 and 2 are mirrored (MY) and bank 1 and 3 are not (R0), so every column's
 # pins face its channel: bank 0 and 1 into channel A, bank 2 and 3 into
-# channel B. Bank 1 and 2 abut back to back.
+# channel B. Bank 1 and 2 abut back to back. Stacked macros stand
+# MACRO_STACK_GAP apart, a whole number of M4 tracks, so that the upper
+# SRAM's lowest pin keeps its spacing to the lower SRAM's M4 obstruction.
 set banks [dict create]
 foreach inst [masters_of fakeram7_256x256] {
   if {![regexp {bank[^0-9]*([0-9]+)} [$inst getName] -> index]} {
@@ -44,6 +46,7 @@ set bank_master [[ord::get_db] findMaster fakeram7_256x256]
 set bank_width [ord::dbu_to_microns [$bank_master getWidth]]
 set bank_height [ord::dbu_to_microns [$bank_master getHeight]]
 set channel $::env(CHANNEL_WIDTH)
+set stack_gap [snap $::env(MACRO_STACK_GAP) 0.048]
 
 # Width beyond the bank block is shared between the west (intake) and east
 # (release) regions in the ratio of their nominal widths.
@@ -61,7 +64,7 @@ dict for {index column} $columns {
   set y $core_bottom
   foreach inst [dict get $banks $index] {
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
-    set y [expr {$y + $bank_height}]
+    set y [expr {$y + $bank_height + $stack_gap}]
   }
 }
 
@@ -69,7 +72,7 @@ dict for {index column} $columns {
 # The slot table pair sits on top of bank 1 with its pins facing out of the
 # pair, and the descriptor SRAM on top of bank 2 with its pins towards
 # channel B, in the middle of the scheduler and reorder-ring logic.
-set strip_bottom [expr {$core_bottom + 2 * $bank_height}]
+set strip_bottom [expr {$core_bottom + 2 * ($bank_height + $stack_gap)}]
 set slots [masters_of fakeram7_64x28]
 set slot_master [[ord::get_db] findMaster fakeram7_64x28]
 set slot_width [ord::dbu_to_microns [$slot_master getWidth]]

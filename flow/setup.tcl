@@ -49,6 +49,37 @@ proc design_settings {} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
 
+# VIA RESISTANCE
+# The kit's technology LEF gives its cut layers no resistance, so an
+# extraction would count every via as a short. The platform's own values
+# (set_layer_rc -via in its setRC.tcl, in kilohms a cut) are put on the cut
+# layers before each extraction.
+proc via_resistances {} {
+  set file [open $::env(PLATFORM_DIR)/setRC.tcl]
+  set text [read $file]
+  close $file
+  set found [dict create]
+  foreach {line layer kohms} [regexp -all -inline -line {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $text] {
+    dict set found $layer [expr {1000.0 * $kohms}]
+  }
+  foreach layer {V1 V2 V3 V4 V5 V6 V7 V8} {
+    if {![dict exists $found $layer]} {
+      error "the platform's setRC.tcl gives no resistance for $layer"
+    }
+  }
+  return $found
+}
+
+proc set_via_resistances {} {
+  dict for {layer ohms} [via_resistances] {
+    set cut [[ord::get_db_tech] findLayer $layer]
+    if {$cut eq "NULL"} {
+      error "the technology has no cut layer $layer"
+    }
+    $cut setResistance $ohms
+  }
+}
+
 # STAGE DATABASE
 proc load_stage {} {
   read_db $::env(INPUT)

@@ -16,6 +16,7 @@ if {$::env(VIEW) eq "physical"} {
 # the same model. The SPEF is read before the constraints, so that the port
 # budgets find the mean clock arrival on extracted wires, and again after
 # them, because a load set later is not timed until then.
+set_via_resistances
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 set spef $stage_dir/$design.[pid].spef

@@ -52,8 +52,18 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 if {$routed} {
+  set_via_resistances
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  # Extracted parasitics that stay in the session time the clock tree about
+  # 150 ps earlier at SS than the same extraction written out and read back
+  # for each corner, which is how the flow's final stage and sign-off time
+  # it; so this script reads them back too.
+  set spef $::env(STAGE_DIR)/clock_skew.spef
+  write_spef $spef
+  foreach corner $corners {
+    read_spef -corner $corner $spef
+  }
   puts "parasitics: extracted from the routed wires"
 } else {
   estimate_parasitics -placement
