@@ -65,13 +65,16 @@ close $spread
 puts [exec cat $stage_dir/clock_routed.rpt]
 
 # REPAIR ON ROUTED PARASITICS
-# Only the nets that the repair touches are routed again. Routed nets on M2
-# and M3 are slower than the placement estimate, and run 12 left 296 pins over
-# the 320 ps slew limit at SS, so slew and capacitance are repaired here with
-# a 20% margin before setup.
-global_route -start_incremental
+# Routed nets on M2 and M3 are slower than the placement estimate, and run 12
+# left 296 pins over the 320 ps slew limit at SS, so slew and capacitance are
+# repaired here with a 20% margin before setup. The repairs run outside the
+# router's incremental mode, which only wraps the legalisation, so that only
+# the nets that it moves are routed again: with the repairs inside it, run 22
+# stopped in repair_timing with GRT-0229 (an edge usage of 65535, that is,
+# below zero).
 repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -repair_tns 100
+global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $stage_dir/congestion_repair.rpt
 estimate_parasitics -global_routing

@@ -45,9 +45,11 @@ proc stage_summary {file} {
 global_route -congestion_iterations 50 -congestion_report_file $stage_dir/congestion.rpt
 estimate_parasitics -global_routing
 stage_summary $stage_dir/global_route_before_repair.rpt
-global_route -start_incremental
+# As in the groute stage, the repairs run outside the router's incremental
+# mode, which only wraps the legalisation.
 repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -repair_tns 100
+global_route -start_incremental
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $stage_dir/congestion_repair.rpt
