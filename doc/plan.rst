@@ -286,8 +286,12 @@ drive the plan.
   about 7,100 um2 from synthesis *(estimate)*, an average of 0.15 um2 over
   47,000 instances, and check it again at placement. If trial synthesis gives
   more, the core grows in x.
-- A bank is a column of its two SRAMs stacked, 2 x 84 = 168 um, flush with
-  the south edge. With a 2 um halo this leaves a north strip of 24 um.
+- A bank is a column of its two SRAMs stacked 0.96 um apart (20 M4 tracks),
+  2 x 84 + 0.96 = 168.96 um, flush with the south edge; the north-strip
+  SRAMs stand the same gap above their bank column. Abutted, the upper
+  SRAM's lowest pin lay within M4 spacing of the lower SRAM's M4
+  obstruction, and the router left a marker at each of the seven stacks
+  (run 18). With a 2 um halo this leaves a north strip of about 23 um.
 - Channel A holds about 2,600 flops (two write registers, two bank read
   registers, the mux register), about 940 um2 as scan flops, in about
   31 x 168 um between halos *(estimate)*. Channel B adds the two channel B
@@ -308,7 +312,7 @@ x (um)      Region        Contents
 262 to 310  east          East mux register, CRC recheck tree, output buffer,
                           output and skid registers, credits
 0 to 310    north strip   Die-ready and issue registers under their pins, retry
-            (y 170-194)   scheduler and descriptor SRAM, reorder ring and slot
+            (y 171-194)   scheduler and descriptor SRAM, reorder ring and slot
                           table SRAMs near the middle
 ==========  ============  ======================================================
 
@@ -359,6 +363,12 @@ Clocking
   leaves hold at most 20 flops within 25 um. The router puts leaf nets on
   the signal layers, where a wider leaf no longer matches the M5 estimate
   that the tree is built with.
+- The builder does not always keep a leaf within 25 um: on run 18 two leaves
+  behind the holding buffer's clock gates spanned 92 and 109 um and set the
+  clock slew at TT over 60 ps. Every clk leaf whose register pins span more
+  than 50 um is grouped within 20 um, and each group away from the leaf
+  buffer gets a buffer of the leaf buffer's size on the net that feeds the
+  leaf buffer, so that it stays at the leaf's level.
 - The tree builder's own delay chains are taken out. It balances the gated
   subtrees against the free registers on its own latency estimate, which
   leaves out the clock gate and the load of small subtrees, so its chains
@@ -373,7 +383,8 @@ Clocking
   The latest sink is the target, and every delay buffer is listed with its
   branch and reason in the clock stage's ``clock_delays.rpt``. The skew
   target is 80 ps, measured by a project script over the register and SRAM
-  clock pins.
+  clock pins on the routed design's extracted parasitics, written out and
+  read back for each corner as sign-off reads them.
 - Hold is repaired after the tree on placement estimates, with a 10 ps
   margin at the slow and fast corners. Once routed, the leaf nets move hold
   by up to 60 ps, and the stock repair does not finish on routed parasitics.
