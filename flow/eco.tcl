@@ -246,8 +246,96 @@ foreach entry $ends {
     }
   }
 }
-close $swaps
 puts "hold: [llength $ends] endpoints short, $fixed met"
+
+# HOLD AT THE CAPTURE CLOCK
+# An input port reaches its pin register through two buffers, so once they
+# are RVT the data side has no slower cell left, and the margin rests on how
+# late the register's leaf is against the reference register of the port
+# budgets (run 22: 25 pin registers of in_data, up to 40 ps later than the
+# reference at FF). An endpoint still short gets the faster flavours on its
+# leaf buffer, on each buffer above it that feeds that branch alone, and on
+# the first buffer above those that feeds other branches too (at most four),
+# so that its leaf is clocked earlier. A step stays only while setup
+# at SS stays no worse than the floor, the worst hold slack over the corners
+# gets no worse and their summed hold TNS improves.
+proc hold_state {} {
+  set wns 0.0
+  set tns 0.0
+  foreach scene $::scenes {
+    set wns [expr {min($wns, 1e12 * [sta::worst_slack_scene [sta::find_scene $scene] min])}]
+    set tns [expr {$tns + 1e12 * [sta::total_negative_slack_scene_cmd [sta::find_scene $scene] min]}]
+  }
+  return [list $wns $tns]
+}
+
+proc branch_buffers {inst} {
+  set found {}
+  set net NULL
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      set net [$iterm getNet]
+      break
+    }
+  }
+  set shared 0
+  while {$net ne "NULL" && [llength $found] < 4} {
+    set driver NULL
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver [$pin getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} break
+    lappend found $driver
+    if {$shared} break
+    set net [[$driver findITerm A] getNet]
+    if {$net eq "NULL"} break
+    set loads 0
+    foreach pin [$net getITerms] {
+      if {[$pin isInputSignal]} {
+        incr loads
+      }
+    }
+    set shared [expr {$loads > 1}]
+  }
+  return $found
+}
+
+set short {}
+foreach scene $scenes {
+  foreach end [find_timing_paths -path_delay min -scenes $scene -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
+    lappend short [list [get_full_name [$end pin]] [$end pin] $scene [expr {1e12 * [$end slack]}]]
+  }
+}
+set done [dict create]
+set clock_steps 0
+foreach entry [lsort -real -index 3 $short] {
+  lassign $entry name pin scene slack
+  set inst [[sta::sta_to_db_pin $pin] getInst]
+  foreach buffer [branch_buffers $inst] {
+    if {[dict exists $done $buffer]} continue
+    dict set done $buffer 1
+    lassign [hold_state] wns tns
+    while {[vt_step $buffer -1 [format "capture clock of %s, hold %.1f ps at %s" $name $slack $scene]]} {
+      lassign [hold_state] new_wns new_tns
+      if {[setup_wns] < $floor || $new_wns < $wns - 0.05 || $new_tns <= $tns} {
+        vt_step $buffer 1 "undone: [expr {[setup_wns] < $floor ? {setup} : {hold}}]"
+        break
+      }
+      incr clock_steps
+      set wns $new_wns
+      set tns $new_tns
+    }
+  }
+}
+close $swaps
+puts "hold at the capture clock: [llength $short] endpoints short, $clock_steps clock buffer steps kept"
+foreach scene $scenes {
+  foreach end [find_timing_paths -path_delay min -scenes $scene -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
+    puts [format "hold still short at %s: %s %.1f ps" $scene [get_full_name [$end pin]] [expr {1e12 * [$end slack]}]]
+  }
+}
 
 timing_summary $stage_dir/timing_after.rpt
 report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 -digits 1 > $stage_dir/worst_paths.rpt
