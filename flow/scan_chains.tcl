@@ -179,6 +179,42 @@ proc port_buffer {name location} {
   return $inst
 }
 
+# SCAN PORT REPEATERS
+# A chain's scan-in and scan-out buffers stand at their pins, and the chain's
+# first or last register can lie far from them: on run 22, chain 5's first
+# register was 153 um from the scan_in[5] buffer, and the first SI pin read
+# 329.5 ps of slew at SS once routed, against 320. A connection between a
+# scan port buffer and its register that is longer than 60 um gets BUFx4
+# repeaters at even steps on the straight line between its ends; the
+# legalisation after the stitching moves any that land on a macro.
+set repeater_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_$primary_vt]
+set repeater_step [expr {60 * [$block getDbUnitsPerMicron]}]
+set repeaters 0
+proc repeat_connection {feed load from to} {
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set count [expr {int(ceil(double(abs($x1 - $x0) + abs($y1 - $y0)) / $::repeater_step)) - 1}]
+  if {$count < 1} {
+    return
+  }
+  $load disconnect
+  for {set step 1} {$step <= $count} {incr step} {
+    set index [incr ::repeaters]
+    set buffer [odb::dbInst_create [ord::get_db_block] $::repeater_master scan_repeater_$index]
+    $buffer setLocation [expr {$x0 + ($x1 - $x0) * $step / ($count + 1)}] [expr {$y0 + ($y1 - $y0) * $step / ($count + 1)}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $feed
+    set feed [odb::dbNet_create [ord::get_db_block] scan_repeater_net_$index]
+    [$buffer findITerm Y] connect $feed
+  }
+  $load connect $feed
+}
+
+proc iterm_xy {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  return [list $x $y]
+}
+
 set chain_file [open $::env(STAGE_DIR)/chains.txt w]
 for {set chain 0} {$chain <= $core_chains} {incr chain} {
   set clock [expr {$chain < $core_chains ? "clk" : "ring_clk"}]
@@ -221,9 +257,15 @@ for {set chain 0} {$chain <= $core_chains} {incr chain} {
   [$out_buffer findITerm A] connect $previous
   [$out_buffer findITerm Y] connect $out_net
 
+  set first_si [[lindex $order 0] findITerm SI]
+  repeat_connection [$first_si getNet] $first_si $start [iterm_xy $first_si]
+  set last_qn [[lindex $order end] findITerm QN]
+  repeat_connection $previous [$out_buffer findITerm A] [iterm_xy $last_qn] [pin_centre $scan_out]
+
   puts $chain_file "chain $chain $clock [$scan_in getName] [$scan_out getName] [llength $order]"
   foreach inst $order {
     puts $chain_file "#   [$inst getName]"
   }
 }
 close $chain_file
+puts "$repeaters scan port repeaters"
