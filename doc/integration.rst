@@ -9,7 +9,7 @@ the south edge. The ports and registers are fixed in the Lieksa-RRM interface
 specification.
 
 The block is not signed off. Every figure below comes from the routed design
-of run 18 (commit 53b2d57) unless it names another run, and the hand-off
+of run 25 (commit 50704c9) unless it names another run, and the hand-off
 views listed at the end were written from that database. The open items are
 listed with their figures.
 
@@ -131,14 +131,14 @@ no room for repeater flops, so the chip route must fit in 650 ps without them.
 The mean clock arrival at the block's registers, which the budgets count from,
 is written beside each corner's timing view (``lieksa_rrm_CORNER.latency``),
 measured like the views with a sharp clock edge at the pin. For the routed
-design of run 18 it is:
+design of run 25 it is:
 
 ==========  ============  ==============
 Corner      ``clk``       ``ring_clk``
 ==========  ============  ==============
-slow        436.2 ps      61.6 ps
-typical     329.4 ps      47.3 ps
-fast        268.3 ps      39.1 ps
+slow        419.7 ps      61.9 ps
+typical     319.8 ps      47.4 ps
+fast        262.6 ps      39.2 ps
 ==========  ============  ==============
 
 The chip's clock tree must clock the registers on the other side of each
@@ -171,7 +171,7 @@ Chains   Clock         Flops a chain
   next edge.
 - Capture runs with ``scan_en`` low. No pattern set or fault coverage figure
   exists for the block, and the chip's pattern generation supplies them. A
-  shift through every chain has been simulated on the final netlist (run 18).
+  shift through every chain has been simulated on the final netlist (run 25).
 
 Channel sequencers
 ------------------
@@ -298,20 +298,24 @@ each run's voltage files.
 Open items
 ----------
 
-The full sign-off run of the routed design of run 18 (commit 53b2d57) ended
-in SIGNOFF FAIL on one check, with one more open. Each has a row in the
-pending list:
+The full sign-off run of the routed design of run 25 (commit 50704c9) ended
+in SIGNOFF FAIL on two checks. Each has a row in the pending list:
 
-- Clock slew. 62.7 ps at the typical corner against 60 ps, at 11 of 19,747
-  clock pins, on the channel B data leaf and the bank 2 write leaf of
-  ``clk``. Timing at every corner includes these slews.
-- Routing. 7 M4 metal-spacing markers, each between the ``rdata[0]`` pin of
-  an SRAM and the SRAM stacked on top of it (at y = 86.16 um in the bank
-  columns and y = 170.16 um under the north strip).
+- IR drop. VDD 2.70% and VSS 2.47% at the power-virus workload's power,
+  against 2.4% (3% at 1.25 times it), at the two slot-table SRAMs of the
+  north strip; the standard cells read at most 2.18% (VSS, at the clock
+  buffers in channel A beside the gap of bank 1's column). Only one M6
+  row of each net crosses those SRAMs in this grid. A grid with the M6
+  straps 2.048 um higher read 2.01% and 2.10% on the same database (scratch
+  run, not routed).
+- Slew. 329.5 ps at the slow corner against 320 ps at one pin,
+  ``u_holding.stage_a_data[260]/SI``, the first register of scan chain 5,
+  153 um from the scan-in buffer at the ``scan_in[5]`` pin. Only the scan
+  shift path goes through it, and its timing includes that slew.
 
-Setup, hold, slew, IR drop and the rest of sign-off pass on that database.
-The margins are small: setup +4.7 ps at the slow corner and hold +0.5 ps at
-the fast corner, inside the block.
+Setup, hold, clock slew, routing and the rest of sign-off pass on that
+database. The hold margin is small: +0.9 ps at the fast corner, inside the
+block.
 
 These points also limit what the views can be used for:
 
@@ -322,8 +326,8 @@ These points also limit what the views can be used for:
 - The Liberty views count the outside delay from the mean clock arrival with
   a sharp edge, while the SDC counts it from one reference register's late,
   derated arrival with the port driver on ``clk``. The views are therefore
-  more optimistic on the tightest port paths: on run 18 the slow view gives
-  ``rel_tready`` +80.3 ps, while sign-off's setup slack over all paths is
+  more optimistic on the tightest port paths: on run 18 the slow view gave
+  ``rel_tready`` +80.3 ps, while sign-off's setup slack over all paths was
   +4.7 ps. The chip should time ``rel_tready`` flat, with the netlist, SPEF
   and SDC.
 - No scan pattern set or fault coverage exists for the block.
@@ -367,12 +371,12 @@ Each Liberty view must read into OpenSTA and meet the specification's port
 budgets at its corner, counted from that corner's mean clock arrival. The
 netlist must read into OpenSTA with the slow SPEF, leaving no connected
 driver without parasitics, and with both modes' SDC, leaving no name
-unresolved. On the views of run 18 it passes, and the flat timing reads
-+1.7 ps of setup and +7.4 ps of hold at the slow corner, against sign-off's
-+4.7 ps and +7.4 ps. The Liberty views meet every budget at every corner;
-the worst setup is +80.3 ps at ``rel_tready`` (slow) and the worst hold
-+34.8 ps at ``in_data[18]`` (fast). The manifest of the hand-off of
-run 18 is kept as an example in ``doc/handoff_manifest_run18.txt``, as
+unresolved. On the views of run 25 it passes, and the flat timing reads
++19.1 ps of setup and +15.3 ps of hold at the slow corner, against sign-off's
++19.3 ps and +15.8 ps. The Liberty views meet every budget at every corner;
+the worst setup is +84.9 ps at ``chn_die_ready[53]`` (slow) and the worst
+hold +32.6 ps at ``in_data[390]`` (fast). The manifest of the hand-off of
+run 25 is kept as an example in ``doc/handoff_manifest_run25.txt``, as
 ``scripts/manifest.py`` wrote it; its ``views_commit`` line says that the
 checkout held an uncommitted sign-off record when the views were written.
 

@@ -427,7 +427,10 @@ flops. Chains are stitched after the clock tree, by placement within each
 clock leaf. A chain takes the flops of one leaf in nearest-neighbour order and
 then moves to the nearest leaf not yet visited, so that a shift path crosses
 from one leaf to another only between groups. No chain ends on the first stage
-of a synchronizer. The design has 19,747 flops, so a ``clk`` chain holds
+of a synchronizer. A chain's scan-in and scan-out buffers stand at their
+pins, and a connection from such a buffer to its chain's first or last flop
+that is longer than 60 um gets BUFx4 repeaters along it. The design has
+19,747 flops, so a ``clk`` chain holds
 about 1,310 flops and a load takes about 13 us at 100 MHz. A project script
 simulates a shift through every chain, and the floorplan check traces every
 chain on the routed database.
@@ -436,7 +439,12 @@ Power grid and IR
 -----------------
 
 - M1 and M2 follow the cell rails, M5 and M6 carry straps at the stock pitch,
-  and M7 straps connect them to M8 and M9.
+  and M7 straps connect them to M8 and M9. The M6 offset is chosen so that
+  two M6 rows of each net cross the 6 um slot-table SRAMs (IR change table,
+  rows 4 and 5).
+- The small SRAMs (slot tables and descriptor) have a macro grid of their
+  own: M5 strap pairs at 1.08 um over their M4 stripes, with M5-M6 vias
+  wherever a core M6 strap crosses them.
 - M8 and M9 carry the power straps that take the bumps. The bump array has
   50 um pitch in x and y, checkerboard VDD and VSS, centered on the block, with
   16 um pads. Each bump feeds the M9 straps of its own net under its pad, and

@@ -54,6 +54,27 @@ the worst drop of each rail and where it lies, setup and hold WNS of mode
      - +4.7 / +189.0 ps
      - +7.4 / +0.5 ps
      - ``runs/ir/03-run18/``
+   * - 4
+     - 0.96 um gap between stacked macros (slot tables and descriptor 1.92 um
+       higher); 27 buffers of split clock leaves; leaf and branch buffers to
+       SLVT in the eco stage
+     - 50704c9
+     - run 25 routed, full sign-off
+     - 2.70% at ``u_slots.u_sram_high.u_macro``
+     - 2.47% at ``u_slots.u_sram_low.u_macro``
+     - +19.3 / +170.1 ps
+     - +15.8 / +0.9 ps
+     - ``runs/ir/04-run25/``
+   * - 5
+     - M6 straps 2.048 um higher (offset 2.561 um), so that two M6 rows of each
+       net cross the slot tables again
+     - after 50704c9
+     - run 25 routed with the new grid, scratch power and IR run
+     - 2.01% at ``u_slots.u_sram_high.u_macro``
+     - 2.10% at ``clkbuf_0_clk_regs`` (channel A, y = 87.5 um)
+     - +15.0 / +169.7 ps
+     - +3.1 / -5.6 ps (scratch layout, see below)
+     - ``runs/ir/05-m6-offset/``
 
 Row 1: run 12
 -------------
@@ -273,3 +294,75 @@ scratch figure of row 2. Power with the workload is 124.6 mW against
 clock power fell from 11.1 to 6.2 mW with the smaller tree. Setup and hold
 in the table are sign-off's, mode ``func``, on the same database.
 
+
+Row 4: run 25
+-------------
+
+Run 25 stacks the macros 0.96 um apart, so the bank columns end at
+y = 171.12 um and the slot tables and the descriptor SRAM stand 1.92 um
+higher than in run 18. At the M6 offset of 0.513 um, the M6 rows of a 5.4 um
+pitch then cross the 6 um slot tables with one full row per net; the row at
+their bottom edge (y = 172.0 um, 0.9 um above the bank column) gets no M5-M6
+via at all, where run 18's row at the same place of the edge got the edge
+vias of row 2. Why pdngen makes none there was not found. The full sign-off
+fails IR at the slot tables:
+
+.. code-block:: text
+
+   fail drop/VDD: 2.7023 % (at most 2.4), 18.9 mV at u_slots.u_sram_high.u_macro (155.761, 175.2)
+   fail drop/VSS: 2.4674 % (at most 2.4), 17.3 mV at u_slots.u_sram_low.u_macro (170.391, 174.816)
+
+M5-M6 vias inside each small SRAM's outline, counted on the power-grid
+stage's database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - Run 25 (offset 0.513 um), VDD / VSS
+     - Row 5 (offset 2.561 um), VDD / VSS
+   * - descriptor
+     - 12 / 12
+     - 12 / 18
+   * - slot table high
+     - 12 / 12
+     - 24 / 24
+   * - slot table low
+     - 12 / 12
+     - 24 / 24
+
+The next points are the descriptor SRAM (VDD 2.22%) and the clock buffers
+of channel A beside the gap of bank 1's column (``clkbuf_0_clk_regs``, VDD
+1.76%, VSS 2.18%), from ``scripts/ir_maps.py`` on the run's voltage files.
+Power with the workload is 124.0 mW. Setup and hold in the table are
+sign-off's, mode ``func``, on the same database.
+
+Row 5: M6 offset
+----------------
+
+The core M6 straps move up by 2.048 um (32 M6 tracks), to an offset of
+2.561 um: the first pair over the slot tables lies inside them, and the
+second crosses their top edge, where the edge vias of row 2 carry the M5
+straps across it. The offset of 2.433 um, which restores run 18's phase
+exactly, gave VSS only one row again, since the row at the bottom edge got
+no via, as in run 25. The grid was judged as in row 2: the supply
+wiring of run 25's final database was removed, ``flow/pdn.tcl`` with the
+new offset rebuilt it (the same script on run 25's ``taps`` database gives
+the via counts above), and ``signoff run --only power,ir`` ran on a copy of
+the configuration that names the scratch database. Power was 123.7 mW:
+
+.. code-block:: text
+
+   drop/VDD pass 2.013 % (at most 2.4), 14.1 mV at u_slots.u_sram_high.u_macro (155.761, 175.2)
+   drop/VSS pass 2.103 % (at most 2.4), 14.7 mV at clkbuf_0_clk_regs (141.858, 87.48)
+
+The worst VSS point moved to the clock buffers of channel A just above the
+gap of bank 1's column. As in row 2, the scratch database keeps run 25's
+signal wires, some of which cross the moved M6 straps, so it is no valid
+layout; DRC and routing come only with the next full run from the
+power-grid stage. ``signoff run --only slack`` on the scratch database read
+setup +15.0 ps at SS and hold -5.6 ps at FF (11 endpoints, all on scan
+paths, worst ``policy[75]`` to ``inject_arm`` SI), against +19.3 ps and
++0.9 ps on run 25 itself. The signal wires there are run 25's, extracted
+against straps that some of them now cross, so these timing figures hold
+only for that scratch layout; the next routed run gives the real ones.

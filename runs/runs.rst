@@ -219,6 +219,56 @@ edits.
      - n/a
      - 111,794
      - 38,085
+   * - 22 stacked-macro gap, wide clock leaves split, repairs outside the router's incremental mode
+     - 502c0ab, de99a33, 10578c2
+     - detailed route and the eco stage; its sign-off stopped (eco timing left hold at -6.3 ps FF)
+     - +15.9
+     - 0
+     - -9.5 before the eco stage
+     - 0
+     - 0 router markers
+     - 108,802 (route stage's count)
+     - 37,868
+   * - 23 skew script reading its extraction back, on run 18
+     - 502c0ab
+     - run 18's final database, own skew script only
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 111,794
+     - 38,085
+   * - 24 eco stage with hold at the capture clock, on run 22
+     - 50704c9
+     - eco stage in scratch folders (4 threads); not signed off
+     - +15.9
+     - 0
+     - +0.1
+     - n/a
+     - n/a
+     - 108,802
+     - 37,868
+   * - 25 full sign-off of run 22's route with the eco stage of 50704c9
+     - 50704c9
+     - final database and GDS, sign-off timing
+     - +19.3
+     - 0
+     - +0.9
+     - 0
+     - 0 router markers
+     - 100,375 (sign-off's count, without fillers)
+     - 37,622
+   * - 26 power grid with the M6 offset of 0751dc2, on run 25's final database
+     - 0751dc2
+     - supply wiring rebuilt in a scratch copy; signoff power, ir and slack only; not a valid layout
+     - +15.0
+     - 0
+     - -5.6
+     - n/a
+     - n/a
+     - 100,375
+     - 37,622
    * - 19 and 20 rerouting ECO on run 12
      - be7c761
      - eco detailed route, killed (memory) and stopped (every net rerouted)
@@ -239,4 +289,5 @@ decided something:
 - Scan, clock tree and global route (runs 6 to 8)
 - Scan by clock leaf, bounded clusters and hold at global route (runs 9 to 12)
 - Clock tree balanced by branch (runs 13 and 14)
-- Closure of the routed design by class (runs 15 to 20)
+- Closure of the routed design by class (runs 15 to 21)
+- Stacked-macro gap, wide clock leaves and the skew measure (runs 22 to 26)

@@ -12,20 +12,32 @@ sign-off under a power-virus load.
 ![Routed layout](runs/layout.png)
 
 The block is **not signed off**. The full `make signoff` on a clean checkout
-of commit 53b2d57 (run 18, routed with the eco stage) ended SIGNOFF FAIL with
-one failing check: clock slew at TT is 62.7 ps on 11 of 19,747 clock pins,
-against 60 ps. Routing is open with seven M4 spacing markers, each at the
-`rdata[0]` pin of an SRAM that another SRAM abuts from above. Everything
-else passes: setup and hold in both modes at SS, TT and FF, slew and
-capacitance, static IR drop (VDD 2.10%, VSS 1.99% against 2.4%), DRC, LVS,
-equivalence, crossings, gate-level simulation, coverage, mutants and the
-die-area goal. Of the project's own scripts on the same database, all pass
-except clock skew (121.3 ps at SS against 80 ps). Every miss stands in
-`signoff/pending` with its figure, and `runs/signoff.csv`
-holds the run's recorded figures (written by `make signoff
-SIGNOFF_FLAGS=--record`). Since that run the eco stage also reads clock slew
-at TT (commit a3d22bc, run 21); `make` reruns the eco and final stages from
-run 18's routed database for it, and that database has not been signed off.
+of commit 50704c9 (run 25: the placement, tree and route of run 22 with the
+gap between stacked macros and the split clock leaves, then the eco stage)
+ended SIGNOFF FAIL with two real misses:
+
+- IR drop: VDD 2.70% and VSS 2.47% against 2.4%, at the two slot-table SRAMs
+  of the north strip. The 0.96 um gap between stacked macros raised them by
+  1.92 um, and only one M6 row of each net now crosses them (12 M5-M6 vias a
+  net against 24 in run 18, which read 2.10% and 1.99%).
+- Slew: 329.5 ps at SS against 320 ps on one pin,
+  `u_holding.stage_a_data[260]/SI`, the first register of scan chain 5,
+  153 um from the scan-in buffer at its pin.
+
+The `routing` and `clocks` checks failed only on their pending rows, which
+that run carried from run 18: the router left no marker, and no clock pin
+is over 60 ps at TT (worst 42.8 ps). Setup and hold pass in both modes at
+SS, TT and FF (hold +0.9 ps at FF), as do DRC, LVS, equivalence,
+crossings, gate-level simulation, coverage, mutants and the die-area goal.
+Both misses stand in `signoff/pending` with their figures, and
+`runs/signoff.csv` holds the run's recorded figures (written by `make
+signoff SIGNOFF_FLAGS=--record`). Run 25's record is
+`runs/08-stack-gap-leaves-skew.rst`.
+
+The commits after 50704c9 change the power grid (the M6 offset) and the scan
+stitching (repeaters on long scan-port connections) for the two misses;
+`make` rebuilds from the power-grid stage for them, and that database has
+not been routed or signed off.
 
 The RTL is frozen at commit 173962c. None of the runs after it called for an
 RTL change. From here on, an RTL change needs a reason from a report, a
@@ -34,30 +46,30 @@ review or a failing test.
 ## Targets and results
 
 Figures from the sign-off run are from the full `make signoff` on a clean
-checkout of commit 53b2d57 (run 18), unless the row names another run.
+checkout of commit 50704c9 (run 25), unless the row names another run.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Throughput in, every codeword passing | at least 990 beats per 1000 cycles | 1000 | bench `throughput`, run 18 sign-off |
-| Throughput out | at least 990 beats per 1000 cycles | 1000 | bench `throughput`, run 18 sign-off |
-| Release latency | at most 8 cycles | 2 | bench `latency`, run 18 sign-off |
-| Power-virus workload | under 50,000 cycles | 40,293 | bench `workload`, run 18 sign-off |
-| Coverage | 90% of lines and branches | 100% of lines, 99.4% of branches | run 18 sign-off |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 16 of 20 in control | run 18 sign-off |
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty, both modes | no negative slack | func +4.7 ps SS, +142.2 TT, +189.0 FF; shift +80.8 SS, +370.8 TT, +445.0 FF | run 18 sign-off |
-| Hold at SS, TT and FF, 8 ps uncertainty, both modes | no negative slack | +7.4 ps SS, +8.6 TT, +0.5 FF, in both modes | run 18 sign-off |
-| Slew, capacitance | Liberty limits (320 ps) | no pin over at any corner | run 18 sign-off |
-| Routing | M1 to M7 for signals, no overflow, clean | no overflow; 7 M4 spacing markers, each at the `rdata[0]` pin of an SRAM that another SRAM abuts from above | run 18, open |
-| Cells | about 47,000 planned, 94,000 ceiling on the synthesized netlist | 78,952 synthesized; 111,794 routed, plus fillers | runs 4 and 18 |
-| Utilization | 53% routed | 52.5% | run 18, `make check-routed` |
-| Outline | about 1.6:1, die at most 75,000 um2 | core 339.98 x 213.30 um (1.59), die 344.3 x 217.6 um = 74,927 um2 | run 18 sign-off |
-| SLVT share | at most 35% of cells | 7.3% synthesized, 3.1% routed | run 18, `scripts/vt_share.py` |
-| Clock skew, core domain | within 80 ps | 121.3 ps SS, 64.6 ps FF, 85.9 ps TT over all register and SRAM clock pins, from `cred_valid` (earliest) to the releaser's CRC registers (latest); sign-off's own skew figure is 52.7 ps | run 18, `scripts/clock_skew.tcl`, open |
-| Clock slew at register pins | at most 60 ps at TT | 62.7 ps at 11 of 19,747 pins (channel B data and bank 2 write registers), open | run 18 sign-off |
-| Scan | 16 chains, every flop | 16 chains of 1,309 to 1,311 flops on clk and 99 on ring_clk, stitched by clock leaf; shift simulation passes (SCAN PASS, longest 1,311); chains traced on the routed database | run 18, `make scan-shift`, `make check-routed` |
-| Static IR drop per rail | 3% at 1.25 times power-virus power (2.4% at it) | VDD 2.10%, VSS 1.99% (maps in `runs/ir/03-run18/`) | run 18 sign-off |
-| Power with the workload | reported | 124.6 mW (SRAMs as their stated figures) | run 18 sign-off |
-| Equivalence, LVS, DRC, crossings, structure, placement, grid, gate-level simulation, constraints | signoff checks | pass (DRC: no class of marker beyond a stock block's) | run 18 sign-off |
+| Throughput in, every codeword passing | at least 990 beats per 1000 cycles | 1000 | bench `throughput`, run 25 sign-off |
+| Throughput out | at least 990 beats per 1000 cycles | 1000 | bench `throughput`, run 25 sign-off |
+| Release latency | at most 8 cycles | 2 | bench `latency`, run 25 sign-off |
+| Power-virus workload | under 50,000 cycles | 40,293 | bench `workload`, run 25 sign-off |
+| Coverage | 90% of lines and branches | 100% of lines, 99.4% of branches | run 25 sign-off |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 16 of 20 in control | run 25 sign-off |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty, both modes | no negative slack | func +19.3 ps SS, +118.5 TT, +170.1 FF; shift +80.6 SS, +351.9 TT, +413.9 FF | run 25 sign-off |
+| Hold at SS, TT and FF, 8 ps uncertainty, both modes | no negative slack | +15.8 ps SS, +7.6 TT, +0.9 FF, in both modes | run 25 sign-off |
+| Slew, capacitance | Liberty limits (320 ps) | 329.5 ps at SS on one pin (`u_holding.stage_a_data[260]/SI`, scan chain 5's first register), open; none over at TT and FF | run 25 sign-off |
+| Routing | M1 to M7 for signals, no overflow, clean | no overflow, 0 router markers | run 25 sign-off |
+| Cells | about 47,000 planned, 94,000 ceiling on the synthesized netlist | 78,952 synthesized; 100,375 placed in the final netlist, without fillers | runs 4 and 25 |
+| Utilization | 53% routed | 52.2% | run 25, `make check-routed` |
+| Outline | about 1.6:1, die at most 75,000 um2 | core 339.98 x 213.30 um (1.59), die 344.3 x 217.6 um = 74,927 um2 | run 25 sign-off |
+| SLVT share | at most 35% of cells | 7.3% synthesized, 3.3% routed | run 25, `scripts/vt_share.py` |
+| Clock skew, core domain | within 80 ps | 62.8 ps SS, 60.5 ps FF, 56.5 ps TT over all register and SRAM clock pins, on the extraction written and read back per corner as sign-off reads it; sign-off's own skew figure is 51.0 ps | run 25, `scripts/clock_skew.tcl` |
+| Clock slew at register pins | at most 60 ps at TT | 42.8 ps | run 25 sign-off |
+| Scan | 16 chains, every flop | 16 chains of 1,309 to 1,311 flops on clk and 99 on ring_clk, stitched by clock leaf; shift simulation passes (SCAN PASS, longest 1,311); chains traced on the routed database | run 25, `make scan-shift`, `make check-routed` |
+| Static IR drop per rail | 3% at 1.25 times power-virus power (2.4% at it) | VDD 2.70%, VSS 2.47%, at the slot-table SRAMs, open (maps in `runs/ir/04-run25/`) | run 25 sign-off |
+| Power with the workload | reported | 124.0 mW (SRAMs as their stated figures) | run 25 sign-off |
+| Equivalence, LVS, DRC, crossings, structure, placement, grid, gate-level simulation, constraints | signoff checks | pass (DRC: no class of marker beyond a stock block's) | run 25 sign-off |
 
 The run records are in `runs/`, with the table of runs in `runs/runs.rst`.
 
