@@ -80,9 +80,9 @@ runs `signoff` on the RTL and bench (lock, design, bench, coverage, mutants),
 the reference-model tests, the four-state check, the flow through placement
 with the floorplan and SLVT checks, `signoff run --early` on the placed
 database, and the bad-input cases of the project's own checks. It ends with a
-line `ci: N passed, N failed`. On a clean clone of commit be2c2e3 it took
-about 25 minutes and ended `ci: 8 passed, 0 failed`, with the same placed
-slack as run 5.
+line `ci: N passed, N failed`. On a clean clone of commit 0751dc2, with
+`MAKEFLAGS=THREADS=4` and an empty HOME, it took about 25 minutes and ended
+`ci: 8 passed, 0 failed`.
 
 | Target | What it does |
 | --- | --- |
