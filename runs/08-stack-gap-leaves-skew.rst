@@ -233,3 +233,14 @@ and puts BUFx4 repeaters on scan-port connections longer
 than 60 um (77 on run 22's placement). Both need a new run from the
 power-grid stage: about 4 hours to the routed database, and 80 minutes for
 sign-off and the own scripts.
+
+Run 27 took the head (61c116b) through ``make groute`` at 8 threads in the
+shared build folder: the power-grid stage with the new M6 offset, then
+placement (the same slack as run 22, +0.4 ps), the clock stage with 77
+scan-port repeaters and the same 21 split leaves, and global route. The
+global route has no overflow; clk sinks spread from 476.8 to 525.0 ps at SS
+(48.2 ps), the worst clock slew at SS is 54.7 ps, setup went from -52.5 ps
+before repair to +0.6 ps after it, and 161 hold delay cells went in
+(run 22: 210). It was not routed, so neither fix has been judged on a
+routed database yet.
+

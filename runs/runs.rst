@@ -269,6 +269,16 @@ edits.
      - n/a
      - 100,375
      - 37,622
+   * - 27 M6 offset and scan-port repeaters, up to global route
+     - 61c116b
+     - global route with repair and hold delay cells; not routed
+     - +0.6
+     - 0
+     - n/a
+     - 0
+     - not run
+     - 100,313 (legaliser's count)
+     - n/a
    * - 19 and 20 rerouting ECO on run 12
      - be7c761
      - eco detailed route, killed (memory) and stopped (every net rerouted)
@@ -290,4 +300,4 @@ decided something:
 - Scan by clock leaf, bounded clusters and hold at global route (runs 9 to 12)
 - Clock tree balanced by branch (runs 13 and 14)
 - Closure of the routed design by class (runs 15 to 21)
-- Stacked-macro gap, wide clock leaves and the skew measure (runs 22 to 26)
+- Stacked-macro gap, wide clock leaves and the skew measure (runs 22 to 27)
