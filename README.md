@@ -36,8 +36,9 @@ signoff SIGNOFF_FLAGS=--record`). Run 25's record is
 
 The commits after 50704c9 change the power grid (the M6 offset) and the scan
 stitching (repeaters on long scan-port connections) for the two misses;
-`make` rebuilds from the power-grid stage for them, and that database has
-not been routed or signed off.
+`make` rebuilds from the power-grid stage for them. Run 27 took them to
+global route (no overflow, setup +0.6 ps at SS after repair); that database
+has not been routed or signed off.
 
 The RTL is frozen at commit 173962c. None of the runs after it called for an
 RTL change. From here on, an RTL change needs a reason from a report, a
