@@ -2,43 +2,12 @@
 # corners.
 set ::env(FLOW_CORNERS) {slow fast typical}
 source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/routed.tcl
 load_stage
 set block [ord::get_db_block]
 set scenes $::env(FLOW_CORNERS)
 
-# PARASITICS
-# extract_parasitics drops the router's patches from the database it runs on,
-# so the routed design is extracted in a session of its own. The constraints
-# are read after the parasitics, as sign-off reads them, so that the port
-# budgets count from the same mean clock arrival.
-#
-# A net that has the name of an instance makes its SPEF nodes read as that
-# instance's pins (STA-1652), so that the net loses its parasitics. The
-# rel_tready tree's buffers and their output nets share names, so such nets
-# are renamed first.
-set renamed 0
-foreach net [$block getNets] {
-  if {[$block findInst [$net getName]] ne "NULL"} {
-    $net rename [$net getName]_net
-    incr renamed
-  }
-}
-puts "$renamed nets renamed apart from instances"
-write_db $stage_dir/renamed.odb
-set script [open $stage_dir/extract.tcl w]
-puts $script "read_db $stage_dir/renamed.odb"
-puts $script "foreach {layer ohms} {[via_resistances]} { \[\[ord::get_db_tech\] findLayer \$layer\] setResistance \$ohms }"
-puts $script "define_process_corner -ext_model_index 0 X"
-puts $script "extract_parasitics -ext_model_file $platform/rcx_patterns.rules"
-puts $script "write_spef $stage_dir/$design.spef"
-close $script
-exec openroad -no_init -no_splash -exit -threads $::env(THREADS) $stage_dir/extract.tcl > $stage_dir/extract.log 2>@ stderr
-foreach scene $scenes {
-  read_spef -corner $scene $stage_dir/$design.spef
-}
-set ::clock_tree_built 1
-read_constraints $::env(FLOW_DIR)/constraints/func.sdc
-set_propagated_clock [all_clocks]
+extract_routed
 
 proc timing_summary {file} {
   set summary [open $file w]
@@ -79,38 +48,6 @@ proc vt_step {inst step reason} {
   $inst swapMaster $target
   puts $::swaps [format "%-50s %-28s %-28s %s" [$inst getName] $master [$target getName] $reason]
   return 1
-}
-
-# Pins in reports may carry escaped brackets, and the database may keep them
-# escaped in instance names.
-proc report_iterm {name} {
-  set name [string map {\\ ""} $name]
-  set split [string last / $name]
-  set inst_name [string range $name 0 [expr {$split - 1}]]
-  set block [ord::get_db_block]
-  set inst [$block findInst $inst_name]
-  if {$inst eq "NULL"} {
-    set inst [$block findInst [string map {\[ \\[ \] \\]} $inst_name]]
-  }
-  if {$inst eq "NULL"} {
-    return NULL
-  }
-  return [$inst findITerm [string range $name [expr {$split + 1}] end]]
-}
-
-proc net_driver_inst {iterm} {
-  if {[$iterm isOutputSignal]} {
-    return [$iterm getInst]
-  }
-  set net [$iterm getNet]
-  if {$net ne "NULL"} {
-    foreach pin [$net getITerms] {
-      if {[$pin isOutputSignal]} {
-        return [$pin getInst]
-      }
-    }
-  }
-  return NULL
 }
 
 proc setup_wns {} {
@@ -329,8 +266,38 @@ foreach entry [lsort -real -index 3 $short] {
     }
   }
 }
-close $swaps
 puts "hold at the capture clock: [llength $short] endpoints short, $clock_steps clock buffer steps kept"
+
+# HOLD AT THE CAPTURE REGISTER
+# A pin register still short once its leaf is SLVT takes a slower flavour
+# itself. The SDFHx1 hold time at FF is about 3 ps shorter in RVT than in
+# LVT, and its later clock-to-output only adds hold to its own fanout. The
+# same conditions as for the clock steps decide whether a step stays.
+set registers {}
+foreach scene $scenes {
+  foreach end [find_timing_paths -path_delay min -scenes $scene -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
+    set inst [[sta::sta_to_db_pin [$end pin]] getInst]
+    if {![[$inst getMaster] isBlock] && [lsearch -exact $registers $inst] < 0} {
+      lappend registers $inst [get_full_name [$end pin]] $scene [expr {1e12 * [$end slack]}]
+    }
+  }
+}
+set register_steps 0
+foreach {inst name scene slack} $registers {
+  lassign [hold_state] wns tns
+  while {[vt_step $inst 1 [format "capture register of %s, hold %.1f ps at %s" $name $slack $scene]]} {
+    lassign [hold_state] new_wns new_tns
+    if {[setup_wns] < $floor || $new_wns < $wns - 0.05 || $new_tns <= $tns} {
+      vt_step $inst -1 "undone: [expr {[setup_wns] < $floor ? {setup} : {hold}}]"
+      break
+    }
+    incr register_steps
+    set wns $new_wns
+    set tns $new_tns
+  }
+}
+close $swaps
+puts "hold at the capture register: [expr {[llength $registers] / 4}] registers short, $register_steps steps kept"
 foreach scene $scenes {
   foreach end [find_timing_paths -path_delay min -scenes $scene -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
     puts [format "hold still short at %s: %s %.1f ps" $scene [get_full_name [$end pin]] [expr {1e12 * [$end slack]}]]

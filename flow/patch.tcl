@@ -1,0 +1,143 @@
+set ::env(FLOW_CORNERS) {slow fast typical}
+source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/routed.tcl
+load_stage
+set block [ord::get_db_block]
+extract_routed
+
+# NETS NEAR THE SLEW LIMIT
+# A net with many loads in a small area can still have far pins over the
+# 320 ps limit once routed, because M2 and M3 carry it and their resistance
+# sets the slew. Sign-off's figure at FF lies above SS and TT on such nets,
+# and a few ps from this extraction's, so nets are split from 95% of the
+# limit at any corner.
+set_max_transition 304 [current_design]
+set flagged [dict create]
+foreach scene $::env(FLOW_CORNERS) {
+  foreach name [slew_violators $scene] {
+    set iterm [report_iterm $name]
+    if {$iterm eq "NULL"} {
+      error "slew report names an unknown pin $name"
+    }
+    set net [$iterm getNet]
+    if {[$net getSigType] eq "CLOCK" || [$iterm isOutputSignal]} continue
+    dict lappend flagged $net $iterm
+  }
+}
+puts "[dict size $flagged] nets with loads over 304 ps"
+
+# SPLIT
+# The loads farther from the driver than the median, and every flagged one,
+# move to a new buffer of the driver's type at their centre.
+proc iterm_xy {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    lassign [[$iterm getInst] getLocation] x y
+  }
+  return [list $x $y]
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set changed_nets {}
+set buffers {}
+if {[dict size $flagged] > 0} {
+  remove_fillers
+  global_route -start_incremental
+}
+set index 0
+dict for {net pins} $flagged {
+  set driver NULL
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {$driver eq "NULL"} {
+    error "net [$net getName] has no driving cell"
+  }
+  lassign [iterm_xy $driver] dx dy
+  set ranked {}
+  foreach iterm $loads {
+    lassign [iterm_xy $iterm] x y
+    lappend ranked [list $iterm [expr {abs($x - $dx) + abs($y - $dy)}]]
+  }
+  set ranked [lsort -real -index 1 $ranked]
+  set far [lmap entry [lrange $ranked [expr {[llength $ranked] / 2}] end] {lindex $entry 0}]
+  foreach iterm $pins {
+    if {[lsearch -exact $far $iterm] < 0} {
+      lappend far $iterm
+    }
+  }
+  set sx 0
+  set sy 0
+  set names {}
+  foreach iterm $far {
+    lassign [iterm_xy $iterm] x y
+    incr sx $x
+    incr sy $y
+    lappend names [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  }
+  set count [llength $far]
+  set master [[$driver getInst] getMaster]
+  if {![string match BUF* [$master getName]]} {
+    set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_$primary_vt]
+  }
+  set location [list [expr {$sx / $count / double($dbu)}] [expr {$sy / $count / double($dbu)}]]
+  insert_buffer -buffer_cell [$master getName] -load_pins $names -location $location \
+    -buffer_name slew_buffer_$index -net_name slew_net_$index
+  # insert_buffer appends a number to both names, so the new buffer is
+  # found as the driver of a moved load.
+  set new_net [[lindex $far 0] getNet]
+  set buffer [net_driver_inst [lindex $far 0]]
+  puts [format "%s: %d of %d loads to %s (%s) at %.2f %.2f" [$net getName] $count [llength $loads] \
+    [$buffer getName] [$master getName] {*}$location]
+  lappend changed_nets $net $new_net
+  lappend buffers $buffer
+  incr index
+}
+
+if {[llength $buffers] > 0} {
+  # LEGALISATION
+  # Every other cell is locked, so that only the new buffers move.
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $buffers $inst] < 0} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+
+  # ROUTING
+  foreach net $changed_nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $stage_dir/drc.rpt -verbose 1
+  set report [open $stage_dir/drc.rpt]
+  set markers [regexp -all -line {^\s*violation type} [read $report]]
+  close $report
+  puts "drc_markers $markers"
+
+  # FILL
+  set fillers {}
+  foreach vt $::env(VT_LIST) {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+      lappend fillers ${cell}_ASAP7_75t_[string map {VT ""} $vt]
+    }
+  }
+  filler_placement $fillers
+  global_connect
+  check_placement
+}
+save_stage

@@ -93,7 +93,7 @@ line `ci: N passed, N failed`. On a clean clone of commit 0751dc2, with
 | `make early` | `signoff run --early` on the placed database |
 | `make model` | the two Murphi models of the ordering and replay protocol (outside CI) |
 | `make xcheck`, `make check-cases` | four-state check; bad-input cases of the own checks |
-| `make final` | the stages after placement: scan, clock tree with chain stitching, global route with slew and hold repair, detailed route, the eco stage (threshold-voltage swaps on the routed database), final database and GDS |
+| `make final` | the stages after placement: scan, clock tree with chain stitching, global route with slew and hold repair, detailed route, the patch stage (nets whose far pins come near the slew limit are split by a buffer and routed again), the eco stage (threshold-voltage swaps on the routed database), final database and GDS |
 | `make signoff` | every stage, then the full `signoff` run and the project's own scripts: floorplan and scan rules on the placed and routed databases, SLVT share, four-state check, scan shift, clock skew, IR maps, the hand-off views and their read-back (hours; outside CI) |
 | `make handoff` | routed database, GDS, abstract LEF, Liberty and SPEF for each corner, netlist, both modes' constraints, the workload's activity and IR maps, and a manifest, under `build/lieksa_rrm/handoff` |
 | `make check-views` | reads the hand-off views back: ports and pin edges, Liberty port timing against the budgets, GDS top cell |
