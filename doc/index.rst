@@ -14,3 +14,14 @@ floorplan and clocking behind it.
    design_review
    model_checking
    integration
+
+Release
+-------
+
+Version 1.0 is commit 1673774. Its design and flow files are those of
+commit 60d5b72, on whose clean checkout the full ``make signoff`` (run 29)
+ended in SIGNOFF PASS; 1673774 adds the figures that run recorded. No
+target is open, and the sign-off pending list is empty. The integration
+notes give the limits that remain: a hold margin of +0.29 ps at FF on the
+``in_data`` pin registers, SRAM timing and power that rest on the fakeram
+models' typical view and stated figures, and no scan pattern set.

@@ -8,10 +8,11 @@ on its north edge. The register ring, the clocks, the resets and scan enter on
 the south edge. The ports and registers are fixed in the Lieksa-RRM interface
 specification.
 
-The block is not signed off. Every figure below comes from the routed design
-of run 25 (commit 50704c9) unless it names another run, and the hand-off
-views listed at the end were written from that database. The open items are
-listed with their figures.
+Release 1.0 of the block is commit 1673774, signed off with SIGNOFF PASS.
+Every figure below comes from the routed design of run 29 (commit 60d5b72,
+whose design and flow files are those of the release) unless it names
+another run, and the hand-off views listed at the end were written from
+that database. What remains open is listed with its figure.
 
 Outline and pins
 ----------------
@@ -131,14 +132,14 @@ no room for repeater flops, so the chip route must fit in 650 ps without them.
 The mean clock arrival at the block's registers, which the budgets count from,
 is written beside each corner's timing view (``lieksa_rrm_CORNER.latency``),
 measured like the views with a sharp clock edge at the pin. For the routed
-design of run 25 it is:
+design of run 29 it is:
 
 ==========  ============  ==============
 Corner      ``clk``       ``ring_clk``
 ==========  ============  ==============
-slow        419.7 ps      61.9 ps
-typical     319.8 ps      47.4 ps
-fast        262.6 ps      39.2 ps
+slow        419.3 ps      62.1 ps
+typical     319.3 ps      47.6 ps
+fast        262.1 ps      39.3 ps
 ==========  ============  ==============
 
 The chip's clock tree must clock the registers on the other side of each
@@ -171,7 +172,7 @@ Chains   Clock         Flops a chain
   next edge.
 - Capture runs with ``scan_en`` low. No pattern set or fault coverage figure
   exists for the block, and the chip's pattern generation supplies them. A
-  shift through every chain has been simulated on the final netlist (run 25).
+  shift through every chain has been simulated on the final netlist (run 29).
 
 Channel sequencers
 ------------------
@@ -295,27 +296,25 @@ power, so the IR miss there does not follow the workload and must be fixed in
 those SRAMs' grid connection. Mean drops come from ``scripts/ir_maps.py`` on
 each run's voltage files.
 
-Open items
-----------
+Sign-off state and open items
+-----------------------------
 
-The full sign-off run of the routed design of run 25 (commit 50704c9) ended
-in SIGNOFF FAIL on two checks. Each has a row in the pending list:
+The full sign-off run of the routed design of run 29 ended in SIGNOFF PASS,
+and the pending list is empty. The static drop at the workload's power is
+2.02% on VDD, at the power pins of the north strip's slot-table SRAM
+``u_slots.u_sram_high``, and 2.25% on VSS, at the root buffer of the
+register clock tree in channel A (``clkbuf_0_clk_regs``). The check solves
+a linear network with fixed currents, so at 1.25 times that power the drop
+scales to 2.52% and 2.81%, against 3%; that figure was computed, not run.
+The SRAM point is set by the M5 to M6 vias over the small SRAMs, two M6
+rows of each net. The VSS point lies among the clock buffers in channel A,
+level with the gap between the stacked bank SRAMs (y = 87.5 um).
 
-- IR drop. VDD 2.70% and VSS 2.47% at the power-virus workload's power,
-  against 2.4% (3% at 1.25 times it), at the two slot-table SRAMs of the
-  north strip; the standard cells read at most 2.18% (VSS, at the clock
-  buffers in channel A beside the gap of bank 1's column). Only one M6
-  row of each net crosses those SRAMs in this grid. A grid with the M6
-  straps 2.048 um higher read 2.01% and 2.10% on the same database (scratch
-  run, not routed).
-- Slew. 329.5 ps at the slow corner against 320 ps at one pin,
-  ``u_holding.stage_a_data[260]/SI``, the first register of scan chain 5,
-  153 um from the scan-in buffer at the ``scan_in[5]`` pin. Only the scan
-  shift path goes through it, and its timing includes that slew.
-
-Setup, hold, clock slew, routing and the rest of sign-off pass on that
-database. The hold margin is small: +0.9 ps at the fast corner, inside the
-block.
+The hold margin is small. At FF the worst hold slack is +0.29 ps, on the
+``in_data[85]`` pin register, whose two input buffers are already in the
+slowest flavour, and whose clock leaf and register already have the
+flavours that help. Flat timing at the top can read hold a few ps worse
+than the block alone, so the chip should time the ``in_data`` ports flat.
 
 These points also limit what the views can be used for:
 
@@ -371,14 +370,15 @@ Each Liberty view must read into OpenSTA and meet the specification's port
 budgets at its corner, counted from that corner's mean clock arrival. The
 netlist must read into OpenSTA with the slow SPEF, leaving no connected
 driver without parasitics, and with both modes' SDC, leaving no name
-unresolved. On the views of run 25 it passes, and the flat timing reads
-+19.1 ps of setup and +15.3 ps of hold at the slow corner, against sign-off's
-+19.3 ps and +15.8 ps. The Liberty views meet every budget at every corner;
-the worst setup is +84.9 ps at ``chn_die_ready[53]`` (slow) and the worst
-hold +32.6 ps at ``in_data[390]`` (fast). The manifest of the hand-off of
-run 25 is kept as an example in ``doc/handoff_manifest_run25.txt``, as
-``scripts/manifest.py`` wrote it; its ``views_commit`` line says that the
-checkout held an uncommitted sign-off record when the views were written.
+unresolved. On the views of run 29 it passes, and the flat timing reads
++18.9 ps of setup and +6.9 ps of hold at the slow corner, as sign-off does.
+The Liberty views meet every budget at every corner. The worst setup is
++94.2 ps at ``chn_issue_tag[14]`` (slow), and the worst hold +32.8 ps at
+``in_data[85]`` (fast). The manifest of the hand-off of run 29 is kept as an
+example in ``doc/handoff_manifest_run29.txt``, as ``scripts/manifest.py``
+wrote it. Its ``views_commit`` line says that the checkout held an
+uncommitted sign-off record when the views were written, the figures that
+commit 1673774 then added.
 
 ``make check-views-cases`` spoils one view at a time (``tests/cases/views_*``)
 and expects that check to fail.

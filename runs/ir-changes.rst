@@ -75,6 +75,16 @@ the worst drop of each rail and where it lies, setup and hold WNS of mode
      - +15.0 / +169.7 ps
      - +3.1 / -5.6 ps (scratch layout, see below)
      - ``runs/ir/05-m6-offset/``
+   * - 6
+     - the grid of row 5 on a new placement, clock tree and route (scan-port
+       repeaters, patch stage)
+     - 60d5b72
+     - run 29 routed, full sign-off
+     - 2.02% at ``u_slots.u_sram_high.u_macro``
+     - 2.25% at ``clkbuf_0_clk_regs`` (channel A, y = 87.5 um)
+     - +18.9 / +190.5 ps
+     - +6.9 / +0.29 ps
+     - ``runs/ir/06-run29/``
 
 Row 1: run 12
 -------------
@@ -366,3 +376,19 @@ paths, worst ``policy[75]`` to ``inject_arm`` SI), against +19.3 ps and
 +0.9 ps on run 25 itself. The signal wires there are run 25's, extracted
 against straps that some of them now cross, so these timing figures hold
 only for that scratch layout; the next routed run gives the real ones.
+
+Row 6: run 29
+-------------
+
+Row 5's grid, now under a new placement, clock tree and route (runs 27 to
+29), with power 124.0 mW in the full sign-off of 60d5b72:
+
+.. code-block:: text
+
+   drop/VDD 2.0159 % (at most 2.4), 14.1 mV at u_slots.u_sram_high.u_macro (155.761, 175.2)
+   drop/VSS 2.2496 % (at most 2.4), 15.7 mV at clkbuf_0_clk_regs (141.858, 87.48)
+
+VDD reads as in the scratch run of row 5. VSS is 0.15 points higher at the
+same clock buffers; the tree and the cells around them are new, and the
+difference was not analysed further. Both rails pass, and at 1.25 times the workload's power the linear
+solve scales them to 2.52% and 2.81%, against the specification's 3%.

@@ -14,6 +14,8 @@ run 12's scan database, and their slack at global route was timed in a
 session that routes the stage's database again. Runs 19 and 20 ran the first
 ECO stage on run 12's routed database; their figures are from before the
 edits.
+Every stage of run 29 came from 8 threads; its sign-off run and own scripts
+ran at 14, and run 30's sign-off at 6.
 
 .. list-table::
    :header-rows: 1
@@ -279,6 +281,36 @@ edits.
      - not run
      - 100,313 (legaliser's count)
      - n/a
+   * - 28 detailed route of run 27, eco stage with the capture-register step
+     - 4589a24
+     - eco database; sign-off electrical, slack, ir and clocks only
+     - +18.6
+     - 0
+     - +0.19
+     - 0
+     - 0 router markers
+     - n/a
+     - n/a
+   * - 29 patch stage on run 28's route, full sign-off (SIGNOFF PASS)
+     - 60d5b72
+     - final database and GDS, sign-off timing
+     - +18.9
+     - 0
+     - +0.29
+     - 0
+     - 0 router markers
+     - 100,327 (sign-off's count, without fillers)
+     - 37,614
+   * - 30 ``signoff run --release`` on run 29's database
+     - 1673774
+     - sign-off only, release bars
+     - +18.9
+     - 0
+     - +0.29
+     - 0
+     - 0 router markers
+     - 100,327
+     - 37,614
    * - 19 and 20 rerouting ECO on run 12
      - be7c761
      - eco detailed route, killed (memory) and stopped (every net rerouted)
@@ -301,3 +333,5 @@ decided something:
 - Clock tree balanced by branch (runs 13 and 14)
 - Closure of the routed design by class (runs 15 to 21)
 - Stacked-macro gap, wide clock leaves and the skew measure (runs 22 to 27)
+- Slew patch, capture-register hold step and the release run (runs 28 to 30)
+- Release 1.0 (runs 29 and 30)

@@ -11,34 +11,27 @@ sign-off under a power-virus load.
 
 ![Routed layout](runs/layout.png)
 
-The block is **not signed off**. The full `make signoff` on a clean checkout
-of commit 50704c9 (run 25: the placement, tree and route of run 22 with the
-gap between stacked macros and the split clock leaves, then the eco stage)
-ended SIGNOFF FAIL with two real misses:
+Release 1.0 is commit 1673774. The full `make signoff` on a clean checkout
+of commit 60d5b72 (run 29), whose design and flow files are those of
+1673774, ended **SIGNOFF PASS**: 28 checks passed, both modes, at SS, TT and
+FF, and the die-area goal is met; the project's own scripts passed in the
+same run (`signoff: 12 passed, 0 failed`). Commit 1673774 adds only that run's
+recorded figures (`runs/signoff.csv`, written by `make signoff
+SIGNOFF_FLAGS=--record`), and `signoff run --release` on a clean checkout of
+it (run 30) ended **SIGNOFF PASS** as well, with the release bars and the recorded figures compared (29 checks passed). Later commits change records and documents only.
+The release record is `runs/release-1.0.rst`, and the record of the runs
+that led to it is `runs/09-slew-patch-and-release.rst`.
 
-- IR drop: VDD 2.70% and VSS 2.47% against 2.4%, at the two slot-table SRAMs
-  of the north strip. The 0.96 um gap between stacked macros raised them by
-  1.92 um, and only one M6 row of each net now crosses them (12 M5-M6 vias a
-  net against 24 in run 18, which read 2.10% and 1.99%).
-- Slew: 329.5 ps at SS against 320 ps on one pin,
-  `u_holding.stage_a_data[260]/SI`, the first register of scan chain 5,
-  153 um from the scan-in buffer at its pin.
+Nothing is on the pending list. These points remain and are listed in the
+integration notes:
 
-The `routing` and `clocks` checks failed only on their pending rows, which
-that run carried from run 18: the router left no marker, and no clock pin
-is over 60 ps at TT (worst 42.8 ps). Setup and hold pass in both modes at
-SS, TT and FF (hold +0.9 ps at FF), as do DRC, LVS, equivalence,
-crossings, gate-level simulation, coverage, mutants and the die-area goal.
-Both misses stand in `signoff/pending` with their figures, and
-`runs/signoff.csv` holds the run's recorded figures (written by `make
-signoff SIGNOFF_FLAGS=--record`). Run 25's record is
-`runs/08-stack-gap-leaves-skew.rst`.
-
-The commits after 50704c9 change the power grid (the M6 offset) and the scan
-stitching (repeaters on long scan-port connections) for the two misses;
-`make` rebuilds from the power-grid stage for them. Run 27 took them to
-global route (no overflow, setup +0.6 ps at SS after repair); that database
-has not been routed or signed off.
+- The hold margin is small: +0.29 ps at FF inside the block, on the
+  `in_data` pin registers, whose data side has no slower flavour and whose
+  clock leaf has no faster one left. Flat timing at a top can read hold a few ps worse
+  than the block alone.
+- The SRAMs are the kit's fakeram macros, with one typical timing view and a
+  stated power, so figures on paths through them are estimates.
+- No scan pattern set or fault coverage exists for the block.
 
 The RTL is frozen at commit 173962c. None of the runs after it called for an
 RTL change. From here on, an RTL change needs a reason from a report, a
@@ -46,31 +39,32 @@ review or a failing test.
 
 ## Targets and results
 
-Figures from the sign-off run are from the full `make signoff` on a clean
-checkout of commit 50704c9 (run 25), unless the row names another run.
+Figures are from the full `make signoff` on a clean checkout of commit
+60d5b72 (run 29), unless the row names another run.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Throughput in, every codeword passing | at least 990 beats per 1000 cycles | 1000 | bench `throughput`, run 25 sign-off |
-| Throughput out | at least 990 beats per 1000 cycles | 1000 | bench `throughput`, run 25 sign-off |
-| Release latency | at most 8 cycles | 2 | bench `latency`, run 25 sign-off |
-| Power-virus workload | under 50,000 cycles | 40,293 | bench `workload`, run 25 sign-off |
-| Coverage | 90% of lines and branches | 100% of lines, 99.4% of branches | run 25 sign-off |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 16 of 20 in control | run 25 sign-off |
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty, both modes | no negative slack | func +19.3 ps SS, +118.5 TT, +170.1 FF; shift +80.6 SS, +351.9 TT, +413.9 FF | run 25 sign-off |
-| Hold at SS, TT and FF, 8 ps uncertainty, both modes | no negative slack | +15.8 ps SS, +7.6 TT, +0.9 FF, in both modes | run 25 sign-off |
-| Slew, capacitance | Liberty limits (320 ps) | 329.5 ps at SS on one pin (`u_holding.stage_a_data[260]/SI`, scan chain 5's first register), open; none over at TT and FF | run 25 sign-off |
-| Routing | M1 to M7 for signals, no overflow, clean | no overflow, 0 router markers | run 25 sign-off |
-| Cells | about 47,000 planned, 94,000 ceiling on the synthesized netlist | 78,952 synthesized; 100,375 placed in the final netlist, without fillers | runs 4 and 25 |
-| Utilization | 53% routed | 52.2% | run 25, `make check-routed` |
-| Outline | about 1.6:1, die at most 75,000 um2 | core 339.98 x 213.30 um (1.59), die 344.3 x 217.6 um = 74,927 um2 | run 25 sign-off |
-| SLVT share | at most 35% of cells | 7.3% synthesized, 3.3% routed | run 25, `scripts/vt_share.py` |
-| Clock skew, core domain | within 80 ps | 62.8 ps SS, 60.5 ps FF, 56.5 ps TT over all register and SRAM clock pins, on the extraction written and read back per corner as sign-off reads it; sign-off's own skew figure is 51.0 ps | run 25, `scripts/clock_skew.tcl` |
-| Clock slew at register pins | at most 60 ps at TT | 42.8 ps | run 25 sign-off |
-| Scan | 16 chains, every flop | 16 chains of 1,309 to 1,311 flops on clk and 99 on ring_clk, stitched by clock leaf; shift simulation passes (SCAN PASS, longest 1,311); chains traced on the routed database | run 25, `make scan-shift`, `make check-routed` |
-| Static IR drop per rail | 3% at 1.25 times power-virus power (2.4% at it) | VDD 2.70%, VSS 2.47%, at the slot-table SRAMs, open (maps in `runs/ir/04-run25/`) | run 25 sign-off |
-| Power with the workload | reported | 124.0 mW (SRAMs as their stated figures) | run 25 sign-off |
-| Equivalence, LVS, DRC, crossings, structure, placement, grid, gate-level simulation, constraints | signoff checks | pass (DRC: no class of marker beyond a stock block's) | run 25 sign-off |
+| Throughput in, every codeword passing | at least 990 beats per 1000 cycles | 1000 | bench `throughput`, run 29 sign-off |
+| Throughput out | at least 990 beats per 1000 cycles | 1000 | bench `throughput`, run 29 sign-off |
+| Release latency | at most 8 cycles | 2 | bench `latency`, run 29 sign-off |
+| Power-virus workload | under 50,000 cycles | 40,293 | bench `workload`, run 29 sign-off |
+| Coverage | 90% of lines and branches | 100% of lines, 99.4% of branches | run 29 sign-off |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 16 of 20 in control | run 29 sign-off |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty, both modes | no negative slack | func +18.9 ps SS, +136.8 TT, +190.5 FF; shift +72.8 SS, +352.4 TT, +424.4 FF | run 29 sign-off |
+| Hold at SS, TT and FF, 8 ps uncertainty, both modes | no negative slack | +6.9 ps SS, +3.8 TT, +0.29 FF, in both modes | run 29 sign-off |
+| Slew, capacitance | Liberty limits (320 ps, 23.04 fF) | worst 303.0 ps at SS, 246.0 ps at TT, 245.3 ps at FF; worst 18.4 fF | run 29 sign-off |
+| Routing | M1 to M7 for signals, no overflow, clean | no overflow, 0 router markers, 0 opens and shorts | run 29 sign-off |
+| Cells | about 47,000 planned, 94,000 ceiling on the synthesized netlist | 78,952 synthesized; 100,327 placed in the final netlist, without fillers | runs 4 and 29 |
+| Utilization | 53% routed | 52.2% (47.9% placed) | run 29, `make check-routed` |
+| Outline | about 1.6:1, die at most 75,000 um2 | core 339.98 x 213.30 um (1.59), die 344.3 x 217.6 um = 74,927 um2 | run 29 sign-off |
+| SLVT share | at most 35% of cells | 7.3% synthesized, 3.7% placed, 3.2% routed | run 29, `scripts/vt_share.py` |
+| Clock skew, core domain | within 80 ps | 65.5 ps SS, 49.4 ps FF, 49.1 ps TT over all register and SRAM clock pins, on the extraction written and read back per corner as sign-off reads it; sign-off's own skew figure is 49.1 ps | run 29, `scripts/clock_skew.tcl` |
+| Clock slew at register pins | at most 60 ps at TT | 42.0 ps | run 29 sign-off |
+| Port skew at port registers | sign-off limit, 50 ps in mode func | 22.5 ps SS, 21.2 ps TT, 24.5 ps FF | run 29 sign-off |
+| Scan | 16 chains, every flop | 16 chains of 1,309 to 1,311 flops on clk and 99 on ring_clk, stitched by clock leaf; shift simulation passes (SCAN PASS, longest 1,311); chains traced on the routed database | run 29, `make scan-shift`, `make check-routed` |
+| Static IR drop per rail | 3% at 1.25 times power-virus power (2.4% at it) | VDD 2.02% at a slot-table SRAM, VSS 2.25% at the clock root buffer of the registers (maps in `runs/ir/06-run29/`) | run 29 sign-off |
+| Power with the workload | reported | 124.0 mW (SRAMs as their stated figures) | run 29 sign-off |
+| Equivalence, LVS, DRC, crossings, structure, placement, grid, gate-level simulation, constraints | signoff checks | pass (DRC: no class of marker beyond a stock block's) | run 29 sign-off |
 
 The run records are in `runs/`, with the table of runs in `runs/runs.rst`.
 
@@ -81,9 +75,9 @@ runs `signoff` on the RTL and bench (lock, design, bench, coverage, mutants),
 the reference-model tests, the four-state check, the flow through placement
 with the floorplan and SLVT checks, `signoff run --early` on the placed
 database, and the bad-input cases of the project's own checks. It ends with a
-line `ci: N passed, N failed`. On a clean clone of commit 0751dc2, with
-`MAKEFLAGS=THREADS=4` and an empty HOME, it took about 25 minutes and ended
-`ci: 8 passed, 0 failed`.
+line `ci: N passed, N failed`. On a clean clone of commit 1673774, with
+`MAKEFLAGS=THREADS=4` and an empty HOME, it took about 18 minutes beside
+other runs and ended `ci: 8 passed, 0 failed`.
 
 | Target | What it does |
 | --- | --- |
