@@ -14,6 +14,7 @@ floorplan and clocking behind it.
    design_review
    model_checking
    integration
+   mutants
 
 Release
 -------
