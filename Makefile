@@ -238,11 +238,12 @@ ir-maps:
 	@python3 scripts/ir_maps.py --bumps $(BUILD_DIR)/pdn/bumps.txt --out $(CHECKS_DIR)/ir_maps build/signoff/$(DESIGN)/ir
 
 # The committed picture runs/layout.png comes from this target.
-PICTURE_DB ?= $(PLACED)
+PICTURE_DB ?= $(FINAL)
 layout-picture: $(PICTURE_DB)
 	@mkdir -p $(CHECKS_DIR)
-	@DB=$(abspath $(PICTURE_DB)) OUT=$(abspath $(CHECKS_DIR))/insts.txt $(OPENROAD) scripts/layout_dump.tcl > $(CHECKS_DIR)/layout_dump.log
-	@python3 scripts/layout_picture.py $(CHECKS_DIR)/insts.txt runs/layout.png "lieksa_rrm, $(notdir $(patsubst %/,%,$(dir $(PICTURE_DB)))) stage"
+	@DB=$(abspath $(PICTURE_DB)) OUT=$(abspath $(CHECKS_DIR))/insts.txt $(OPENROAD) scripts/layout_dump.tcl \
+	  > $(CHECKS_DIR)/layout_dump.log 2>&1 || { tail -5 $(CHECKS_DIR)/layout_dump.log; exit 1; }
+	@python3 scripts/layout_picture.py $(CHECKS_DIR)/insts.txt runs/layout.png "$(DESIGN), $(notdir $(patsubst %/,%,$(dir $(PICTURE_DB)))) stage"
 
 # The chains are stitched with the clock tree and checked on the final netlist.
 scan-shift: $(FINAL)
