@@ -69,9 +69,9 @@ VARS_macros    = WEST_REGION EAST_REGION CHANNEL_WIDTH MACRO_HALO MACRO_PIN_KEEP
 VARS_pins      = PIN_LAYER_H PIN_LAYER_V
 VARS_taps      = TAP_DISTANCE MACRO_HALO
 VARS_pdn       = BUMP_PITCH BUMP_SIZE
-VARS_place     = PLACE_DENSITY CLOCK_PERIOD_PS
+VARS_place     = PLACE_DENSITY CLOCK_PERIOD_PS SPARE_SHARE SPARE_REACH MACRO_HALO MACRO_PIN_KEEPOUT
 
-FILES_place    = flow/constraints/func.sdc flow/checks.tcl
+FILES_place    = flow/constraints/func.sdc flow/checks.tcl flow/spares.tcl
 FILES_scan     = flow/constraints/func.sdc
 FILES_cts      = flow/constraints/func.sdc flow/scan_chains.tcl flow/clock_tree.tcl
 FILES_groute   = flow/constraints/func.sdc
@@ -103,6 +103,8 @@ endef
 $(call chain,$(SYNTH_OUT),$(STAGES))
 
 PLACED := $(BUILD_DIR)/place/$(DESIGN).odb
+# The spare clusters that the placement stage planned, for the floorplan check
+export SPARE_PLAN := $(abspath $(BUILD_DIR))/place/spares.rpt
 
 .PHONY: synth $(STAGES) handoff check-views check-views-cases slvt-final check-routed check-routed-cases ci-flow early check-floorplan check-floorplan-cases check-flow-cases slvt bump-sources model bench model-test xcheck check-cases ir-maps scan-shift layout-picture clock-skew-final signoff ci clean
 synth: $(SYNTH_OUT)

@@ -174,6 +174,40 @@ Chains   Clock         Flops a chain
   exists for the block, and the chip's pattern generation supplies them. A
   shift through every chain has been simulated on the final netlist (run 29).
 
+Spare cells and metal-only changes
+----------------------------------
+
+The block carries spare gates for a change in metal alone, about 1% of its
+instances, in 49 clusters spread over the standard-cell area: 12 in the west
+region, 5 in each bank channel, 10 in the east region, 16 in the north strip
+and one in the ring node's fence. No logic cell is farther than 25 um from a
+cluster's centre. Every spare's name starts with ``spare_`` and names its
+cluster (``spare_e4_nand2_lvt``, for one).
+
+==================  =====================  =======================================
+Cells a cluster     Flavours               Connections
+==================  =====================  =======================================
+NAND2x1, NOR2x1,    LVT and RVT            Inputs tied low, output open,
+AND2x2, OR2x2,                             ``dont_touch``
+XOR2x2, AOI21x1,
+OAI21x1
+INVx1, BUFx2        RVT                    As above
+INVx4, BUFx6f       LVT                    As above
+SDFHx1              LVT                    D tied low, clock on a ``clk`` leaf
+                                           (``ring_clk`` in the ring node), on a
+                                           scan chain
+TIELOx1             one for each flavour   Drives the cluster's tied inputs
+==================  =====================  =======================================
+
+A metal-only change takes the cluster nearest the logic it mends, disconnects
+the spares' inputs from the tie net, connects them and their outputs to the
+functional nets, and routes only those nets again. The cells, their places
+and their flavours stay as they are, so the base layers do not change. A
+spare flop already sits on a clock leaf and a scan chain, so using it changes
+neither the clock tree nor the chain order; its D and QN move to the new
+logic, and its SI keeps the chain. The chip's ECO flow and a sign-off
+``[frozen]`` table match the spares by the prefix ``spare_``.
+
 Channel sequencers
 ------------------
 

@@ -435,6 +435,58 @@ about 1,310 flops and a load takes about 13 us at 100 MHz. A project script
 simulates a shift through every chain, and the floorplan check traces every
 chain on the routed database.
 
+Spare cells
+-----------
+
+Spare gates let a logic fault found after the masks are made be mended in
+metal alone. The place stage adds them after global placement, before the
+``rel_tready`` tree and the repairs, so that timing and routing see them from
+the start.
+
+- A cluster holds the mix that a small metal-only fix needs, in the two
+  flavours the design mostly uses: NAND2x1, NOR2x1, AND2x2, OR2x2, XOR2x2,
+  AOI21x1 and OAI21x1 in LVT and RVT, INVx1 and BUFx2 in RVT, INVx4 and
+  BUFx6f in LVT, one scan flop and a TIELO cell for each flavour, 21 cells.
+- Every input is tied low to the cluster's tie cell of its flavour, and every
+  gate output is open. The gates, the ties and the tie nets are
+  ``dont_touch``. The flop's D is tied, its clock pin is on ``clk``
+  (``ring_clk`` in the ring node), and it becomes an SDFH flop at the scan
+  stage and joins a chain like every other flop. A spare flop therefore sits
+  on a clock leaf from the start, and a metal-only change never reaches the
+  clock tree. It is not ``dont_touch``, because the tree builder stops on a
+  ``dont_touch`` sink.
+- Every spare is named ``spare_<cluster>_<cell>``, the cluster being a
+  region letter and an index: ``w`` west, ``a`` and ``b`` the bank channels,
+  ``e`` east, ``n`` north strip and ``r`` the ring node fence. An ECO script
+  and the ``[frozen]`` table's ``except`` list match them by the prefix
+  ``spare_``.
+- Clusters are placed region by region. Each region is cut into the fewest
+  equal cells whose half-diagonal is within 24.5 um, and a cluster goes to
+  the centre of each cell that has logic near it, moved off any macro and
+  its keep-outs. If that gives fewer clusters than 1% of the instances
+  calls for, more go one at a time to the region with the most logic per
+  cluster, at its densest spot that no cluster serves within 12.5 um. Any
+  logic cell still farther than 25 um from a cluster's centre gets a cluster
+  at its own place. The ring node fence has one cluster.
+- The cells of a cluster are legalized once, next to their centre, and then
+  held FIRM, so that no later legalization or repair moves them.
+
+The place stage writes the plan (``spares.rpt``: each cluster's region and
+centre, the count and the farthest logic cell). The floorplan check compares
+the placed and the routed database with it: every planned cluster with its
+full mix and nothing more, every spare in its region, FIRM and within 8 um
+of its cluster's centre, every input on a tie of its cluster, every gate
+output open, the flop clocked by its region's clock, no logic cell farther
+than 25 um from a cluster's centre, and spares between 0.7% and 1.5% of the
+placed cells.
+
+A metal-only change uses the cluster nearest the logic it mends. The ECO
+script disconnects the spare's inputs from the tie net, connects them and its
+output to the functional nets, and routes only those nets again; the base
+layers (cells, their places and flavours) stay as they are. Run 31's plan
+placed 49 clusters (west 12, channel A 5, channel B 5, east 10, north 16,
+ring node 1) with 1,029 spares.
+
 Power grid and IR
 -----------------
 

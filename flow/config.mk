@@ -54,3 +54,9 @@ export BUMP_SIZE  = 16
 # PLACEMENT
 export PLACE_DENSITY = 0.62
 export CHN_PIN_REACH = 40
+
+# SPARE CELLS
+# Clusters of spare gates for metal-only changes, about 1% of the instances,
+# with every logic cell within 25 um of the centre of one.
+export SPARE_SHARE = 0.01
+export SPARE_REACH = 25

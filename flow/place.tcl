@@ -101,6 +101,9 @@ set report [open $stage_dir/root_pins.rpt w]
 puts $report [format "sink_centroid_x %.2f\nsinks %d\nchannel %s\nmouth_x %.2f" $sink_x $sinks {*}$channel]
 close $report
 
+# SPARE CELLS
+source $::env(FLOW_DIR)/spares.tcl
+
 # REL_TREADY TREE
 # rel_tready enables the output register in the cycle it arrives. The net
 # within three cells of the pin with the most loads behind its buffers gets a

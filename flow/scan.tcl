@@ -18,14 +18,22 @@ foreach inst [$block getInsts] {
   }
 }
 set scan_flops {}
+set firm_flops {}
 foreach entry $plain_flops {
   lassign $entry inst scan_master
   set name [$inst getName]
   set orient [$inst getOrient]
+  set status [$inst getPlacementStatus]
   lassign [$inst getLocation] x y
   set nets {}
+  set held {}
   foreach pin {CLK D QN} {
-    dict set nets $pin [[$inst findITerm $pin] getNet]
+    set net [[$inst findITerm $pin] getNet]
+    dict set nets $pin $net
+    if {$net ne "NULL" && [$net isDoNotTouch]} {
+      lappend held $net
+      $net setDoNotTouch 0
+    }
   }
   odb::dbInst_destroy $inst
   set inst [odb::dbInst_create $block [$db findMaster $scan_master] $name]
@@ -33,6 +41,15 @@ foreach entry $plain_flops {
     if {$net ne "NULL"} {
       [$inst findITerm $pin] connect $net
     }
+  }
+  # A spare flop's D is on its cluster's dont_touch tie net. The scan flop is
+  # wider, so a spare flop is legalized with the others and held FIRM again
+  # afterwards.
+  foreach net $held {
+    $net setDoNotTouch 1
+  }
+  if {$status eq "FIRM"} {
+    lappend firm_flops $inst
   }
   $inst setOrient $orient
   $inst setLocation $x $y
@@ -69,6 +86,9 @@ global_connect
 estimate_parasitics -placement
 repair_design
 detailed_placement
+foreach inst $firm_flops {
+  $inst setPlacementStatus FIRM
+}
 check_placement
 estimate_parasitics -placement
 

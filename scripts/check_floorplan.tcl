@@ -472,6 +472,215 @@ if {![llength $scan_flops]} {
     "[llength $scan_flops] scan flops, chain lengths [join $lengths {, }][expr {[llength $problems] ? "; [join [lrange $problems 0 3] {; }]" : ""}]"
 }
 
+# SPARE CELLS
+# The clusters of the placement stage's plan, each with its full mix, inside
+# its region and near its planned centre, every input on a tie cell of the
+# cluster and every gate output open. No logic cell may lie farther than the
+# reach from a cluster's centre.
+set plan_file $::env(SPARE_PLAN)
+set plan [dict create]
+set planned_cells -1
+if {![file exists $plan_file]} {
+  result spare_clusters 0 "no spare plan $plan_file"
+} else {
+  set file [open $plan_file]
+  foreach line [split [string trim [read $file]] \n] {
+    if {[regexp {^cluster (\S+) ([a-z]) ([0-9.]+) ([0-9.]+)$} $line -> name region x y]} {
+      dict set plan $name [list $region [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]]
+    } elseif {[regexp {^spare_cells ([0-9]+)$} $line -> planned_cells]} {
+    } elseif {![regexp {^(spare_clusters|spare_share_pct|farthest_logic_um) } $line]} {
+      error "unparsed line in $plan_file: $line"
+    }
+  }
+  close $file
+}
+
+set spare_mix {
+  tie_lvt TIELOx1_ASAP7_75t_L tie_rvt TIELOx1_ASAP7_75t_R
+  nand2_lvt NAND2x1_ASAP7_75t_L nand2_rvt NAND2x1_ASAP7_75t_R nor2_lvt NOR2x1_ASAP7_75t_L nor2_rvt NOR2x1_ASAP7_75t_R
+  and2_lvt AND2x2_ASAP7_75t_L and2_rvt AND2x2_ASAP7_75t_R or2_lvt OR2x2_ASAP7_75t_L or2_rvt OR2x2_ASAP7_75t_R
+  xor2_lvt XOR2x2_ASAP7_75t_L xor2_rvt XOR2x2_ASAP7_75t_R aoi21_lvt AOI21x1_ASAP7_75t_L aoi21_rvt AOI21x1_ASAP7_75t_R
+  oai21_lvt OAI21x1_ASAP7_75t_L oai21_rvt OAI21x1_ASAP7_75t_R inv1_rvt INVx1_ASAP7_75t_R inv4_lvt INVx4_ASAP7_75t_L
+  buf2_rvt BUFx2_ASAP7_75t_R buf6_lvt BUFx6f_ASAP7_75t_L
+}
+set found [dict create]
+set spare_count 0
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_([a-z][0-9]+)_(.+)$} [$inst getName] -> cluster part]} {
+    dict set found $cluster $part $inst
+    incr spare_count
+  }
+}
+
+# Regions as the placement stage draws them
+set bank_edges {}
+set bank_top [$core yMin]
+foreach inst $banks {
+  set box [$inst getBBox]
+  lappend bank_edges [$box xMin] [$box xMax]
+  set bank_top [expr {max($bank_top, [$box yMax])}]
+}
+set bank_edges [lsort -integer -unique $bank_edges]
+set ring_region [$block findRegion ring_node]
+if {[llength $bank_edges] == 7 && $ring_region ne "NULL"} {
+  lassign $bank_edges bank0_west bank0_east bank1_west bank_middle bank2_east bank3_west bank3_east
+  set ring_box [lindex [$ring_region getBoundaries] 0]
+  set spare_regions [list \
+    n [list [$core xMin] $bank_top [$core xMax] [$core yMax]] \
+    r [list [$ring_box xMin] [$ring_box yMin] [$ring_box xMax] [$ring_box yMax]] \
+    w [list [$core xMin] [$core yMin] $bank0_west $bank_top] \
+    a [list $bank0_east [$core yMin] $bank1_west $bank_top] \
+    b [list $bank2_east [$core yMin] $bank3_west $bank_top] \
+    e [list $bank3_east [$core yMin] [$core xMax] $bank_top]]
+} else {
+  set spare_regions {}
+}
+proc inside {box x y} {
+  lassign $box left bottom right top
+  expr {$x >= $left && $x < $right && $y >= $bottom && $y < $top}
+}
+proc centre_of {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+set incomplete {}
+dict for {cluster entry} $plan {
+  if {![dict exists $found $cluster]} {
+    lappend incomplete "cluster $cluster is missing"
+    continue
+  }
+  set parts [dict get $found $cluster]
+  dict for {part master} $spare_mix {
+    if {![dict exists $parts $part]} {
+      lappend incomplete "spare_${cluster}_$part is missing"
+    } elseif {[[[dict get $parts $part] getMaster] getName] ne $master} {
+      lappend incomplete "spare_${cluster}_$part is [[[dict get $parts $part] getMaster] getName], not $master"
+    }
+  }
+  if {![dict exists $parts flop] || ![regexp {^(DFFHQN|SDFH)x[0-9]_ASAP7_75t_(L|R|SL)$} [[[dict get $parts flop] getMaster] getName]]} {
+    lappend incomplete "spare_${cluster}_flop is missing or not a flop"
+  }
+  if {[dict size $parts] != [dict size $spare_mix] + 1} {
+    lappend incomplete "cluster $cluster holds [dict size $parts] cells, not [expr {[dict size $spare_mix] + 1}]"
+  }
+}
+foreach cluster [dict keys $found] {
+  if {![dict exists $plan $cluster]} {
+    lappend incomplete "cluster $cluster is not in the plan"
+  }
+}
+if {$planned_cells != $spare_count} {
+  lappend incomplete "$spare_count spare cells, the plan has $planned_cells"
+}
+result spare_clusters [expr {[dict size $plan] && ![llength $incomplete]}] \
+  "[dict size $found] clusters of [dict size $plan] planned, $spare_count spare cells[expr {[llength $incomplete] ? ": [join [lrange $incomplete 0 5] {; }]" : ""}]"
+
+# Places: in the cluster's region, within 8 um of the planned centre
+set moved {}
+set spare_centres {}
+dict for {cluster parts} $found {
+  set sx 0
+  set sy 0
+  dict for {part inst} $parts {
+    lassign [centre_of $inst] x y
+    incr sx $x
+    incr sy $y
+    if {![dict exists $plan $cluster]} continue
+    lassign [dict get $plan $cluster] region px py
+    if {![dict exists $spare_regions $region] || ![inside [dict get $spare_regions $region] $x $y]} {
+      lappend moved "[$inst getName] outside region $region"
+    } elseif {hypot($x - $px, $y - $py) > [ord::microns_to_dbu 8]} {
+      lappend moved [format "%s %.1f um from its cluster's centre" [$inst getName] [um [expr {int(hypot($x - $px, $y - $py))}]]]
+    }
+    if {[$inst getPlacementStatus] ne "FIRM"} {
+      lappend moved "[$inst getName] is [$inst getPlacementStatus], not FIRM"
+    }
+  }
+  lappend spare_centres [list [expr {$sx / [dict size $parts]}] [expr {$sy / [dict size $parts]}]]
+}
+result spare_places [expr {[llength $spare_regions] && [dict size $found] && ![llength $moved]}] \
+  "[llength $moved] spare cells out of place[expr {[llength $moved] ? ": [join [lrange $moved 0 5] {; }]" : ", each within its region and 8 um of its cluster's planned centre"}]"
+
+# Ties: every input on a tie of the cluster, every gate output open, the
+# flop's clock on its region's clock
+proc tie_of {net} {
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getInst] getName]
+    }
+  }
+  return ""
+}
+set untied {}
+dict for {cluster parts} $found {
+  dict for {part inst} $parts {
+    set master [[$inst getMaster] getName]
+    foreach iterm [$inst getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+      set net [$iterm getNet]
+      if {[string match tie_* $part]} {
+        if {[$iterm isOutputSignal]} {
+          foreach load [$net getITerms] {
+            if {[$load isInputSignal] && ![string match spare_${cluster}_* [[$load getInst] getName]]} {
+              lappend untied "[$inst getName] drives [[$load getInst] getName]"
+            }
+          }
+        }
+      } elseif {$part eq "flop"} {
+        if {$pin eq "D" && ![string match spare_${cluster}_tie_* [tie_of $net]]} {
+          lappend untied "[$inst getName]/D is not tied"
+        } elseif {$pin eq "CLK" && [clock_root $inst] ne [expr {[string match r* $cluster] ? "ring_clk" : "clk"}]} {
+          lappend untied "[$inst getName] is not clocked by its region's clock"
+        }
+      } elseif {[$iterm isInputSignal] && ![string match spare_${cluster}_tie_* [tie_of $net]]} {
+        lappend untied "[$inst getName]/$pin is not tied"
+      } elseif {[$iterm isOutputSignal] && $net ne "NULL" && [llength [$net getITerms]] > 1} {
+        lappend untied "[$inst getName]/$pin drives a load"
+      }
+    }
+    if {$part ne "flop" && ![$inst isDoNotTouch]} {
+      lappend untied "[$inst getName] is not dont_touch"
+    }
+  }
+}
+result spare_ties [expr {[dict size $found] && ![llength $untied]}] \
+  "[llength $untied] faults[expr {[llength $untied] ? ": [join [lrange $untied 0 5] {; }]" : ", every spare input tied low within its cluster and every gate output open"}]"
+
+# Reach and share
+set reach [ord::microns_to_dbu $::env(SPARE_REACH)]
+set worst 0
+set worst_name ""
+set logic 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
+  incr logic
+  if {[string match spare_* [$inst getName]] || ![llength $spare_centres]} continue
+  lassign [centre_of $inst] x y
+  set nearest -1
+  foreach centre $spare_centres {
+    lassign $centre cx cy
+    set distance [expr {hypot($x - $cx, $y - $cy)}]
+    if {$nearest < 0 || $distance < $nearest} {
+      set nearest $distance
+    }
+  }
+  if {$nearest > $worst} {
+    set worst $nearest
+    set worst_name [$inst getName]
+  }
+}
+result spare_reach [expr {[llength $spare_centres] && $worst <= $reach}] \
+  [format "farthest logic cell %.1f um from a cluster's centre (%s), reach %s um" [um [expr {int($worst)}]] $worst_name $::env(SPARE_REACH)]
+set share [expr {$logic ? 100.0 * $spare_count / $logic : 0}]
+result spare_share [expr {$share >= 0.7 && $share <= 1.5}] \
+  [format "%d spare cells, %.2f%% of %d placed cells (taps and fill aside); about 1%% wanted, 0.7 to 1.5%% accepted" $spare_count $share $logic]
+
 # VERDICT
 set failed 0
 foreach entry $results {
