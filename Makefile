@@ -62,7 +62,7 @@ $(SYNTH_OUT): $(SYNTH_DIR)/inputs.sha
 
 # PHYSICAL STAGES
 # Each stage reads the previous stage's database and writes its own.
-STAGES := floorplan macros pins taps pdn place scan cts groute route patch eco final
+STAGES := floorplan macros pins taps pdn place scan cts groute preroute route patch eco final
 
 VARS_floorplan = CORE_ASPECT TARGET_UTIL ROUTED_GROWTH CORE_MARGIN CORE_WIDTH CORE_HEIGHT NORTH_STRIP WEST_REGION EAST_REGION CHANNEL_WIDTH MACRO_HALO
 VARS_macros    = WEST_REGION EAST_REGION CHANNEL_WIDTH MACRO_HALO MACRO_PIN_KEEPOUT MACRO_STACK_GAP
@@ -74,8 +74,9 @@ VARS_place     = PLACE_DENSITY CLOCK_PERIOD_PS SPARE_SHARE SPARE_REACH MACRO_HAL
 FILES_place    = flow/constraints/func.sdc flow/checks.tcl flow/spares.tcl
 FILES_scan     = flow/constraints/func.sdc
 FILES_cts      = flow/constraints/func.sdc flow/scan_chains.tcl flow/clock_tree.tcl
-FILES_groute   = flow/constraints/func.sdc
-FILES_route    = flow/constraints/func.sdc
+FILES_groute   = flow/constraints/func.sdc flow/hold.tcl flow/summary.tcl
+FILES_preroute = flow/constraints/func.sdc flow/hold.tcl flow/summary.tcl
+FILES_route    = flow/constraints/func.sdc flow/summary.tcl
 FILES_patch    = flow/constraints/func.sdc flow/routed.tcl
 FILES_eco      = flow/constraints/func.sdc flow/routed.tcl
 FILES_final    = flow/constraints/func.sdc flow/constraints/shift.sdc

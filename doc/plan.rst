@@ -388,9 +388,17 @@ Clocking
 - Hold is repaired after the tree on placement estimates, with a 10 ps
   margin at the slow and fast corners. Once routed, the leaf nets move hold
   by up to 60 ps, and the stock repair does not finish on routed parasitics.
-  The route stage therefore gives every endpoint still short of the margin a
-  chain of HB4xp67 delay cells, no longer than the endpoint's setup slack
-  allows, routes again and repairs setup once more.
+  The global-route stage therefore gives every endpoint still short of its
+  margin a chain of HB4xp67 delay cells, no longer than the endpoint's setup
+  slack allows, and the route stage tops the margins up once more after its
+  last setup repair, before detailed routing.
+- The hold goal is 5 ps at every corner, on top of the 8 ps hold uncertainty,
+  so that flat timing at the top, which reads hold a few ps worse than the
+  block alone, keeps a margin. The margins before routing are set by endpoint
+  class from how far extraction moved hold on run 29 (run record of
+  release 1.1): 30 ps for input port registers and SRAM input pins, whose
+  hold fell by up to 25 and 31 ps, and 14 ps elsewhere, where 95% of
+  endpoints moved by less than 6 ps.
 - ``ring_clk`` at 100 MHz is asynchronous to ``clk``. It clocks only the ring
   node and has a small tree of its own. The builder makes no sink clusters
   for it, so the registers of each wide leaf are grouped within 20 um and

@@ -145,13 +145,16 @@ dict for {inst name} $slow_drivers {
 }
 
 # HOLD
-# An endpoint short of hold at any corner takes slower cells on the last
-# stages before it, up to three cells back, while setup at SS stays no worse
-# than it was before this step.
+# The hold repair before routing leaves margins for the extraction, and the
+# steps below only take the last endpoints to the specification's goal of
+# 5 ps at every corner. An endpoint short of it takes slower cells on the
+# last stages before it, up to three cells back, while setup at SS stays no
+# worse than it was before this step.
+set hold_target 5.0
 set floor [expr {min(0.0, [setup_wns])}]
 set ends {}
 foreach scene $scenes {
-  foreach end [find_timing_paths -path_delay min -scenes $scene -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
+  foreach end [find_timing_paths -path_delay min -scenes $scene -slack_max $hold_target -group_path_count 100000 -endpoint_path_count 1] {
     lappend ends [list [$end pin] $scene]
   }
 }
@@ -160,19 +163,19 @@ foreach entry $ends {
   lassign $entry pin scene
   set iterm [sta::sta_to_db_pin $pin]
   for {set depth 0} {$depth < 3 && $iterm ne "NULL"} {incr depth} {
-    set slack [[lindex [find_timing_paths -path_delay min -scenes $scene -to $pin -group_path_count 1] 0] slack]
-    if {$slack >= 0} {
+    set slack [expr {1e12 * [[lindex [find_timing_paths -path_delay min -scenes $scene -to $pin -group_path_count 1] 0] slack]}]
+    if {$slack >= $hold_target} {
       incr fixed
       break
     }
     set inst [net_driver_inst $iterm]
     if {$inst eq "NULL" || [[$inst getMaster] isBlock]} break
-    while {$slack < 0 && [vt_step $inst 1 [format "hold %.1f ps at %s, %s" [expr {1e12 * $slack}] $scene [get_full_name $pin]]]} {
+    while {$slack < $hold_target && [vt_step $inst 1 [format "hold %.1f ps at %s, %s" $slack $scene [get_full_name $pin]]]} {
       if {[setup_wns] < $floor} {
         vt_step $inst -1 "undone: setup"
         break
       }
-      set slack [[lindex [find_timing_paths -path_delay min -scenes $scene -to $pin -group_path_count 1] 0] slack]
+      set slack [expr {1e12 * [[lindex [find_timing_paths -path_delay min -scenes $scene -to $pin -group_path_count 1] 0] slack]}]
     }
     set iterm NULL
     foreach input [$inst getITerms] {
@@ -196,12 +199,17 @@ puts "hold: [llength $ends] endpoints short, $fixed met"
 # so that its leaf is clocked earlier. A step stays only while setup
 # at SS stays no worse than the floor, the worst hold slack over the corners
 # gets no worse and their summed hold TNS improves.
+# The state is the worst hold slack over the corners and, as a negative sum,
+# how far the endpoints under the goal fall short of it.
 proc hold_state {} {
-  set wns 0.0
+  set wns $::hold_target
   set tns 0.0
   foreach scene $::scenes {
-    set wns [expr {min($wns, 1e12 * [sta::worst_slack_scene [sta::find_scene $scene] min])}]
-    set tns [expr {$tns + 1e12 * [sta::total_negative_slack_scene_cmd [sta::find_scene $scene] min]}]
+    foreach end [find_timing_paths -path_delay min -scenes $scene -slack_max $::hold_target -group_path_count 100000 -endpoint_path_count 1] {
+      set slack [expr {1e12 * [$end slack]}]
+      set wns [expr {min($wns, $slack)}]
+      set tns [expr {$tns + $slack - $::hold_target}]
+    }
   }
   return [list $wns $tns]
 }
@@ -241,7 +249,7 @@ proc branch_buffers {inst} {
 
 set short {}
 foreach scene $scenes {
-  foreach end [find_timing_paths -path_delay min -scenes $scene -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
+  foreach end [find_timing_paths -path_delay min -scenes $scene -slack_max $hold_target -group_path_count 100000 -endpoint_path_count 1] {
     lappend short [list [get_full_name [$end pin]] [$end pin] $scene [expr {1e12 * [$end slack]}]]
   }
 }
@@ -275,7 +283,7 @@ puts "hold at the capture clock: [llength $short] endpoints short, $clock_steps 
 # same conditions as for the clock steps decide whether a step stays.
 set registers {}
 foreach scene $scenes {
-  foreach end [find_timing_paths -path_delay min -scenes $scene -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
+  foreach end [find_timing_paths -path_delay min -scenes $scene -slack_max $hold_target -group_path_count 100000 -endpoint_path_count 1] {
     set inst [[sta::sta_to_db_pin [$end pin]] getInst]
     if {![[$inst getMaster] isBlock] && [lsearch -exact $registers $inst] < 0} {
       lappend registers $inst [get_full_name [$end pin]] $scene [expr {1e12 * [$end slack]}]
@@ -299,8 +307,8 @@ foreach {inst name scene slack} $registers {
 close $swaps
 puts "hold at the capture register: [expr {[llength $registers] / 4}] registers short, $register_steps steps kept"
 foreach scene $scenes {
-  foreach end [find_timing_paths -path_delay min -scenes $scene -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
-    puts [format "hold still short at %s: %s %.1f ps" $scene [get_full_name [$end pin]] [expr {1e12 * [$end slack]}]]
+  foreach end [find_timing_paths -path_delay min -scenes $scene -slack_max $hold_target -group_path_count 100000 -endpoint_path_count 1] {
+    puts [format "hold still short of %.0f ps at %s: %s %.1f ps" $hold_target $scene [get_full_name [$end pin]] [expr {1e12 * [$end slack]}]]
   }
 }
 

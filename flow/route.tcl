@@ -7,57 +7,17 @@ unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
 
-proc stage_summary {file} {
-  set block [ord::get_db_block]
-  set summary [open $file w]
-  foreach scene {slow fast} {
-    foreach side {max min} {
-      set wns [expr {1e12 * [sta::worst_slack_scene [sta::find_scene $scene] $side]}]
-      set tns [expr {1e12 * [sta::total_negative_slack_scene_cmd [sta::find_scene $scene] $side]}]
-      puts $summary [format "%s_%s_wns_ps %.1f\n%s_%s_tns_ps %.1f" $scene $side $wns $scene $side $tns]
-    }
-  }
-  set cell_area 0
-  set macro_area 0
-  set cells 0
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock]} {
-      set macro_area [expr {$macro_area + [$master getWidth] * [$master getHeight]}]
-    } elseif {![string match FILL* [$master getName]] && ![string match DECAP* [$master getName]]} {
-      incr cells
-      set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight]}]
-    }
-  }
-  set dbu2 [expr {pow([$block getDbUnitsPerMicron], 2)}]
-  set core [$block getCoreArea]
-  puts $summary "cells $cells"
-  puts $summary [format "cell_area_um2 %.1f" [expr {$cell_area / $dbu2}]]
-  puts $summary [format "utilization_pct %.1f" [expr {100.0 * ($cell_area + $macro_area) / ([$core dx] * [$core dy])}]]
-  close $summary
-}
+source $::env(FLOW_DIR)/summary.tcl
 
-# GLOBAL ROUTE AFTER THE HOLD REPAIR
-# The delay cells and their moves cost up to 107 ps of setup on the bank
-# write paths once routed again, so setup is repaired a second time. In the
-# session that added the delay cells, any repair stops with EST-0104, so
-# this is a stage of its own.
+# GLOBAL ROUTE
+# The preroute stage left the hold delay cells legalized; the route that the
+# detailed router follows is made here, with no repair after it.
 global_route -congestion_iterations 50 -congestion_report_file $stage_dir/congestion.rpt
-estimate_parasitics -global_routing
-stage_summary $stage_dir/global_route_before_repair.rpt
-# As in the groute stage, the repairs run outside the router's incremental
-# mode, which only wraps the legalisation.
-repair_design -slew_margin 20 -cap_margin 10
-repair_timing -setup -repair_tns 100
-global_route -start_incremental
-detailed_placement
-check_placement
-global_route -end_incremental -congestion_report_file $stage_dir/congestion_repair.rpt
 estimate_parasitics -global_routing
 stage_summary $stage_dir/global_route.rpt
 report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 -digits 1 > $stage_dir/global_route_paths.rpt
 report_checks -path_delay min -scenes fast -group_path_count 10 -endpoint_path_count 1 -digits 1 >> $stage_dir/global_route_paths.rpt
-puts [exec cat $stage_dir/global_route_before_repair.rpt $stage_dir/global_route.rpt]
+puts [exec cat $stage_dir/global_route.rpt]
 write_db $stage_dir/global_route.odb
 
 # Detailed routing takes most of the run, so it starts only from a global

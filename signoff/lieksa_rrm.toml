@@ -3,6 +3,9 @@ design = "design.json"
 # About 106,000 cells after routing, so every tool gets four times its time-out.
 patience = 4
 
+[timing]
+max_fanout = 32
+
 [files]
 synth = "build/lieksa_rrm/synth/lieksa_rrm.v"
 odb = "build/lieksa_rrm/final/lieksa_rrm.odb"
@@ -130,3 +133,10 @@ reason = "held by the ring node from before the request rises until the acknowle
 scheme = "qualified"
 from = ["hs_status", "hs_rdata"]
 reason = "held by the core half from before the acknowledge rises until the request falls; the ring node samples them only once its synchronized acknowledge is high"
+
+# GOALS OF THE PROJECT
+# Hold margin in the block for flat timing at the top, which reads hold a
+# few ps worse than the block alone.
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.005

@@ -25,6 +25,11 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_256x256 */fa
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
+# DESIGN RULES
+# Wide nets are split before routing: one buffer over 70 loads in 18 x 21 um
+# kept its far pins above the slew limit once routed on M2 and M3.
+set_max_fanout 32 [current_design]
+
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set ring [at_mean_arrival ring_clk]
