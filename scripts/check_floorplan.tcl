@@ -31,7 +31,10 @@ foreach inst [$block getInsts] {
 
 # UTILIZATION
 # Cells, taps and macros over the core. The placed design must leave the
-# growth still to come (scan, clock tree, hold buffers) below the target.
+# growth still to come (scan, clock tree, hold buffers) below the target. The
+# routed design must be at the target within one point: the outline is fixed
+# by the die-area goal, which was derived from 53% within one point, so the
+# spare cells and hold buffers added later raise utilization in place.
 set area 0
 set macro_area 0
 foreach inst [$block getInsts] {
@@ -43,13 +46,20 @@ foreach inst [$block getInsts] {
     set macro_area [expr {$macro_area + $cell}]
   }
 }
+set routed [expr {[[$block findNet clk] getWire] ne "NULL"}]
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {100.0 * $area / $core_area}]
 set target [expr {100.0 * $::env(TARGET_UTIL)}]
 set aspect [expr {double([$core dx]) / [$core dy]}]
-result utilization [expr {$utilization <= $target}] \
-  [format "%.1f%% of a %.1f x %.1f um core (aspect %.2f), cells %.0f um2, macros %.0f um2; target %.0f%% when routed" \
-    $utilization [um [$core dx]] [um [$core dy]] $aspect [expr {$area - $macro_area}] $macro_area $target]
+if {$routed} {
+  result utilization [expr {abs($utilization - $target) <= 1.0}] \
+    [format "%.2f%% of a %.1f x %.1f um core (aspect %.2f) when routed, cells %.0f um2, macros %.0f um2; target %.0f%% within one point" \
+      $utilization [um [$core dx]] [um [$core dy]] $aspect [expr {$area - $macro_area}] $macro_area $target]
+} else {
+  result utilization [expr {$utilization <= $target}] \
+    [format "%.1f%% of a %.1f x %.1f um core (aspect %.2f), cells %.0f um2, macros %.0f um2; target %.0f%% when routed" \
+      $utilization [um [$core dx]] [um [$core dy]] $aspect [expr {$area - $macro_area}] $macro_area $target]
+}
 result aspect [expr {abs($aspect - $::env(CORE_ASPECT)) <= 0.15}] [format "%.2f against %.2f" $aspect $::env(CORE_ASPECT)]
 
 # KEEP-OUTS
