@@ -5,7 +5,7 @@ foreach inst [$block getInsts] {
   }
 }
 foreach inst [$block getInsts] {
-  if {[string match DFF* [[$inst getMaster] getName]]} {
+  if {[string match DFF* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     set box [$bank getBBox]
     $inst setLocation [expr {[$box xMax] + [ord::microns_to_dbu $::env(MACRO_HALO)] + 1000}] [expr {[$box yMin] + 27000}]
     break
