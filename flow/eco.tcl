@@ -55,8 +55,48 @@ proc setup_wns {} {
 }
 
 # SETUP
-# Paths at SS move to faster cells only.
-repair_timing -setup -sequence vt_swap -repair_tns 100
+# Paths at SS move to faster cells only. Each failing endpoint's worst path
+# is taken from the endpoint back (the path lists its pins in that order),
+# and each data cell on it takes the next faster flavour while that makes
+# the endpoint's slack better, until it meets. repair_timing -sequence
+# vt_swap would do the same, but on this routed database its first swap
+# crashed in the global router's callback (run 31).
+proc endpoint_slack {pin} {
+  return [expr {1e12 * [[lindex [find_timing_paths -path_delay max -scenes slow -to $pin -group_path_count 1] 0] slack]}]
+}
+# Path ends last only until the next search, so every path's cells are read
+# out before the first swap.
+set failing {}
+foreach end [find_timing_paths -path_delay max -scenes slow -slack_max 0 -group_path_count 10000 -endpoint_path_count 1] {
+  set cells {}
+  foreach point [[$end path] pins] {
+    set iterm [sta::sta_to_db_pin $point]
+    if {$iterm eq "NULL" || ![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    if {[[$iterm getNet] getSigType] ne "CLOCK" && [lsearch -exact $cells [$iterm getInst]] < 0} {
+      lappend cells [$iterm getInst]
+    }
+  }
+  lappend failing [list [$end pin] $cells]
+}
+set setup_swaps 0
+foreach entry $failing {
+  lassign $entry pin cells
+  set slack [endpoint_slack $pin]
+  foreach inst $cells {
+    if {$slack >= 0} break
+    if {[[$inst getMaster] isBlock]} continue
+    if {[vt_step $inst -1 [format "setup %.1f ps at %s" $slack [get_full_name $pin]]]} {
+      set new_slack [endpoint_slack $pin]
+      if {$new_slack <= $slack} {
+        vt_step $inst 1 "undone: no gain"
+      } else {
+        set slack $new_slack
+        incr setup_swaps
+      }
+    }
+  }
+}
+puts [format "setup: %d swaps, worst setup at SS %.1f ps" $setup_swaps [setup_wns]]
 
 # CLOCK SLEW
 # The limit is 60 ps at TT. Leaf wires set most of a clock pin's slew, so TT
@@ -65,41 +105,6 @@ repair_timing -setup -sequence vt_swap -repair_tns 100
 # buffer that drives a clock pin over 57 ps there, and the buffer that feeds
 # it, take the SLVT flavour of the same footprint, which has a stronger
 # output.
-proc typical_clock_slews {db report} {
-  set script [open $::stage_dir/clock_slew.tcl w]
-  puts $script {source $::env(FLOW_DIR)/setup.tcl}
-  puts $script {load_stage}
-  puts $script "read_spef $::stage_dir/$::design.spef"
-  puts $script {set ::clock_tree_built 1}
-  puts $script {read_constraints $::env(FLOW_DIR)/constraints/func.sdc}
-  puts $script {set_propagated_clock [all_clocks]}
-  puts $script "set out \[open $report w\]"
-  puts $script {foreach pin [all_registers -clock_pins] {
-  set slew [get_property $pin slew_max]
-  if {$slew > 57.0} {
-    puts $out [format "%s %.1f" [get_full_name $pin] $slew]
-  }
-}
-close $out}
-  close $script
-  set saved [list $::env(INPUT) $::env(FLOW_CORNERS)]
-  set ::env(INPUT) $db
-  set ::env(FLOW_CORNERS) typical
-  exec openroad -no_init -no_splash -exit -threads $::env(THREADS) $::stage_dir/clock_slew.tcl > $::stage_dir/clock_slew.log 2>@ stderr
-  lassign $saved ::env(INPUT) ::env(FLOW_CORNERS)
-  set pins {}
-  set file [open $report]
-  foreach line [split [string trim [read $file]] \n] {
-    if {$line eq ""} continue
-    if {![regexp {^(\S+) ([0-9.]+)$} $line -> name slew]} {
-      error "unreadable line in $report: $line"
-    }
-    lappend pins [list $name $slew]
-  }
-  close $file
-  return $pins
-}
-
 set leaf_drivers [dict create]
 foreach entry [typical_clock_slews $stage_dir/renamed.odb $stage_dir/clock_slew_before.rpt] {
   lassign $entry name slew

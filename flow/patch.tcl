@@ -26,9 +26,6 @@ foreach scene $::env(FLOW_CORNERS) {
 }
 puts "[dict size $flagged] nets with loads over 304 ps"
 
-# SPLIT
-# The loads farther from the driver than the median, and every flagged one,
-# move to a new buffer of the driver's type at their centre.
 proc iterm_xy {iterm} {
   lassign [$iterm getAvgXY] found x y
   if {!$found} {
@@ -37,13 +34,117 @@ proc iterm_xy {iterm} {
   return [list $x $y]
 }
 
+# NETS WITH ROUTER MARKERS
+# A marker that the detailed router left (run 31: one M2 spacing marker
+# between a wire and an SRAM's obstruction at its pin face) is cleared by
+# routing that net again here.
+set marked {}
+set report [open [file dirname $::env(INPUT)]/drc.rpt]
+foreach line [split [read $report] \n] {
+  if {![regexp {^\s*srcs:} $line]} continue
+  set found 0
+  foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "router marker names an unknown net $name"
+    }
+    if {[$net getSigType] in {POWER GROUND}} continue
+    if {[lsearch -exact $marked $net] < 0} {
+      lappend marked $net
+    }
+    set found 1
+  }
+  if {!$found} {
+    error "router marker with no signal net to route again: $line"
+  }
+}
+close $report
+puts "[llength $marked] nets with router markers"
+
+# CLOCK PINS OVER THE SLEW LIMIT
+# The tree builder can leave a lone register, such as a spare flop, on a
+# branch net far from its buffer (run 31: spare_b1_flop 56 um from
+# clkbuf_5_20__f_clk_regs, 65.7 ps at TT against 60). Each register clock pin
+# over 57 ps at TT moves to the nearest leaf net of the same clock root whose
+# buffer is within 20 um and which has fewer than 20 sinks, so that only the
+# two clock nets are routed again.
+proc clock_root_net {net} {
+  for {set depth 0} {$depth < 100} {incr depth} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return $net
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  error "clock net [$net getName] has no root within 100 buffers"
+}
+set leaves {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver NULL
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+      incr sinks
+    }
+  }
+  if {$driver ne "NULL" && $sinks > 0 && $sinks < 20 && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    lappend leaves [list $net $driver [clock_root_net $net]]
+  }
+}
+set clock_moves {}
+foreach entry [typical_clock_slews $stage_dir/renamed.odb $stage_dir/clock_slew.rpt] {
+  lassign $entry name slew
+  set iterm [report_iterm $name]
+  if {$iterm eq "NULL"} {
+    error "clock slew report names an unknown pin $name"
+  }
+  set root [clock_root_net [$iterm getNet]]
+  lassign [iterm_xy $iterm] x y
+  set best ""
+  foreach leaf $leaves {
+    lassign $leaf net driver leaf_root
+    if {$leaf_root ne $root || $net eq [$iterm getNet]} continue
+    lassign [iterm_xy $driver] dx dy
+    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+    if {$distance <= 20 * [$block getDbUnitsPerMicron] && ($best eq "" || $distance < $best_distance)} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    puts [format "%s: %.1f ps at TT, no leaf of its clock within 20 um" $name $slew]
+    continue
+  }
+  lappend clock_moves [list $iterm $best]
+  puts [format "%s: %.1f ps at TT, moves from %s to %s, %.1f um from its buffer" $name $slew \
+    [[$iterm getNet] getName] [$best getName] [ord::dbu_to_microns $best_distance]]
+}
+
 set dbu [$block getDbUnitsPerMicron]
-set changed_nets {}
+set changed_nets $marked
 set buffers {}
-if {[dict size $flagged] > 0} {
+if {[llength $changed_nets] > 0 || [dict size $flagged] > 0 || [llength $clock_moves] > 0} {
   remove_fillers
   global_route -start_incremental
 }
+foreach move $clock_moves {
+  lassign $move iterm leaf
+  lappend changed_nets [$iterm getNet] $leaf
+  $iterm disconnect
+  $iterm connect $leaf
+}
+
+# SPLIT
+# The loads farther from the driver than the median, and every flagged one,
+# move to a new buffer of the driver's type at their centre.
 set index 0
 dict for {net pins} $flagged {
   set driver NULL
@@ -114,7 +215,9 @@ if {[llength $buffers] > 0} {
     $inst setPlacementStatus PLACED
   }
   check_placement
+}
 
+if {[llength $changed_nets] > 0} {
   # ROUTING
   foreach net $changed_nets {
     set wire [$net getWire]

@@ -85,3 +85,41 @@ proc slew_violators {scene} {
   }
   return $pins
 }
+
+# CLOCK SLEW AT TT
+# Register clock pins over 57 ps of slew at TT, read in a session of that
+# corner alone from the stage's extraction, as name and slew.
+proc typical_clock_slews {db report} {
+  set script [open $::stage_dir/clock_slew.tcl w]
+  puts $script {source $::env(FLOW_DIR)/setup.tcl}
+  puts $script {load_stage}
+  puts $script "read_spef $::stage_dir/$::design.spef"
+  puts $script {set ::clock_tree_built 1}
+  puts $script {read_constraints $::env(FLOW_DIR)/constraints/func.sdc}
+  puts $script {set_propagated_clock [all_clocks]}
+  puts $script "set out \[open $report w\]"
+  puts $script {foreach pin [all_registers -clock_pins] {
+  set slew [get_property $pin slew_max]
+  if {$slew > 57.0} {
+    puts $out [format "%s %.1f" [get_full_name $pin] $slew]
+  }
+}
+close $out}
+  close $script
+  set saved [list $::env(INPUT) $::env(FLOW_CORNERS)]
+  set ::env(INPUT) $db
+  set ::env(FLOW_CORNERS) typical
+  exec openroad -no_init -no_splash -exit -threads $::env(THREADS) $::stage_dir/clock_slew.tcl > $::stage_dir/clock_slew.log 2>@ stderr
+  lassign $saved ::env(INPUT) ::env(FLOW_CORNERS)
+  set pins {}
+  set file [open $report]
+  foreach line [split [string trim [read $file]] \n] {
+    if {$line eq ""} continue
+    if {![regexp {^(\S+) ([0-9.]+)$} $line -> name slew]} {
+      error "unreadable line in $report: $line"
+    }
+    lappend pins [list $name $slew]
+  }
+  close $file
+  return $pins
+}
