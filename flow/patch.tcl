@@ -66,8 +66,9 @@ puts "[llength $marked] nets with router markers"
 # branch net far from its buffer (run 31: spare_b1_flop 56 um from
 # clkbuf_5_20__f_clk_regs, 65.7 ps at TT against 60). Each register clock pin
 # over 57 ps at TT moves to the nearest leaf net of the same clock root whose
-# buffer is within 20 um and which has fewer than 20 sinks, so that only the
-# two clock nets are routed again.
+# buffer is within 20 um and which has at most 24 sinks, so that only the two
+# clock nets are routed again. Where there is none, the pin gets a leaf
+# buffer of its own beside it, fed by its old net.
 proc clock_root_net {net} {
   for {set depth 0} {$depth < 100} {incr depth} {
     set driver NULL
@@ -95,7 +96,7 @@ foreach net [$block getNets] {
       incr sinks
     }
   }
-  if {$driver ne "NULL" && $sinks > 0 && $sinks < 20 && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+  if {$driver ne "NULL" && $sinks > 0 && $sinks <= 24 && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
     lappend leaves [list $net $driver [clock_root_net $net]]
   }
 }
@@ -120,7 +121,8 @@ foreach entry [typical_clock_slews $stage_dir/renamed.odb $stage_dir/clock_slew.
     }
   }
   if {$best eq ""} {
-    puts [format "%s: %.1f ps at TT, no leaf of its clock within 20 um" $name $slew]
+    lappend clock_moves [list $iterm NULL]
+    puts [format "%s: %.1f ps at TT, no leaf of its clock within 20 um, a leaf buffer of its own" $name $slew]
     continue
   }
   lappend clock_moves [list $iterm $best]
@@ -135,9 +137,23 @@ if {[llength $changed_nets] > 0 || [dict size $flagged] > 0 || [llength $clock_m
   remove_fillers
   global_route -start_incremental
 }
+set sink_buffers 0
 foreach move $clock_moves {
   lassign $move iterm leaf
-  lappend changed_nets [$iterm getNet] $leaf
+  set feed [$iterm getNet]
+  if {$leaf eq "NULL"} {
+    set index [incr sink_buffers]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_$primary_vt] clock_sink_buffer_$index]
+    set leaf [odb::dbNet_create $block clock_sink_$index]
+    $leaf setSigType CLOCK
+    lassign [iterm_xy $iterm] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $leaf
+    lappend buffers $buffer
+  }
+  lappend changed_nets $feed $leaf
   $iterm disconnect
   $iterm connect $leaf
 }
