@@ -242,7 +242,32 @@ if {[llength $changed_nets] > 0} {
     }
   }
   global_route -end_incremental
-  detailed_route -output_drc $stage_dir/drc.rpt -verbose 1
+
+  # An ECO route can stop on a pin that it finds no access point for
+  # (DRT-1231), on a net that was not touched (run 31: the SI pin of
+  # u_holding.bank_rd_data[507] in the second iteration). That net's wires
+  # go too, and the route starts again, at most three times.
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $stage_dir/drc.rpt -verbose 1} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} break
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
+    if {$attempt >= 3 || ![llength $pins]} {
+      error "detailed route: $message"
+    }
+    foreach {match name} $pins {
+      set iterm [report_iterm $name]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "detailed route: no net on pin $name"
+      }
+      set wire [[$iterm getNet] getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      puts "detailed route attempt $attempt: no access point on $name, net [[$iterm getNet] getName] routed again"
+    }
+  }
   set report [open $stage_dir/drc.rpt]
   set markers [regexp -all -line {^\s*violation type} [read $report]]
   close $report
