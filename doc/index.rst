@@ -26,3 +26,9 @@ target is open, and the sign-off pending list is empty. The integration
 notes give the limits that remain: a hold margin of +0.29 ps at FF on the
 ``in_data`` pin registers, SRAM timing and power that rest on the fakeram
 models' typical view and stated figures, and no scan pattern set.
+
+Version 1.1 is open. It adds spare cells for metal-only changes, a fanout
+limit in both modes, hold margins before routing with a 5 ps hold goal that
+sign-off judges, and the reasons for the surviving mutants. Its first run
+(run 31) has reached the routed design; its sign-off has not run yet, so the
+hand-off and these notes still describe version 1.0.

@@ -177,8 +177,8 @@ Chains   Clock         Flops a chain
 Spare cells and metal-only changes
 ----------------------------------
 
-The block carries spare gates for a change in metal alone, about 1% of its
-instances, in 49 clusters spread over the standard-cell area: 12 in the west
+From release 1.1 on, the block carries spare gates for a change in metal
+alone, about 1% of its instances, in 49 clusters spread over the standard-cell area: 12 in the west
 region, 5 in each bank channel, 10 in the east region, 16 in the north strip
 and one in the ring node's fence. No logic cell is farther than 25 um from a
 cluster's centre. Every spare's name starts with ``spare_`` and names its

@@ -395,8 +395,8 @@ Clocking
 - The hold goal is 5 ps at every corner, on top of the 8 ps hold uncertainty,
   so that flat timing at the top, which reads hold a few ps worse than the
   block alone, keeps a margin. The margins before routing are set by endpoint
-  class from how far extraction moved hold on run 29 (run record of
-  release 1.1): 30 ps for input port registers and SRAM input pins, whose
+  class from how far extraction moved hold on run 29 (record of run 31):
+  30 ps for input port registers and SRAM input pins, whose
   hold fell by up to 25 and 31 ps, and 14 ps elsewhere, where 95% of
   endpoints moved by less than 6 ps.
 - ``ring_clk`` at 100 MHz is asynchronous to ``clk``. It clocks only the ring
@@ -493,7 +493,10 @@ script disconnects the spare's inputs from the tie net, connects them and its
 output to the functional nets, and routes only those nets again; the base
 layers (cells, their places and flavours) stay as they are. Run 31's plan
 placed 49 clusters (west 12, channel A 5, channel B 5, east 10, north 16,
-ring node 1) with 1,029 spares.
+ring node 1) with 1,029 spares. The 25 um reach alone called for these 49,
+more than the 43 that 1% of the 89,478 instances at that point gives, so no
+cluster was added by logic density, and the clusters stand evenly over the
+cell area, sparse regions included.
 
 Power grid and IR
 -----------------

@@ -311,6 +311,16 @@ ran at 14, and run 30's sign-off at 6.
      - 0 router markers
      - 100,327
      - 37,614
+   * - 31 spare cells, fanout limit 32, slew margin 30%, hold margins by class, preroute stage
+     - 530c5e2 (stages to route), 97342c1 (patch on)
+     - route stage; eco stage's timing on its extraction in a scratch session; patch stage's reroute stopped (DRT-1231), rerun with 97342c1
+     - -19.3 at global route; -8.2 extracted, +3.5 after the scratch eco stage
+     - -0.15 at global route; -0.11 extracted
+     - -2.2 extracted, +5.4 after the scratch eco stage
+     - 0
+     - 1 router marker (net10671 at bank 3's pin face)
+     - 115,140 (route stage's count, taps included)
+     - 38,442
    * - 19 and 20 rerouting ECO on run 12
      - be7c761
      - eco detailed route, killed (memory) and stopped (every net rerouted)
@@ -335,3 +345,4 @@ decided something:
 - Stacked-macro gap, wide clock leaves and the skew measure (runs 22 to 27)
 - Slew patch, capture-register hold step and the release run (runs 28 to 30)
 - Release 1.0 (runs 29 and 30)
+- Spare cells, fanout limit and hold margins (run 31)

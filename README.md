@@ -11,27 +11,31 @@ sign-off under a power-virus load.
 
 ![Routed layout](runs/layout.png)
 
-Release 1.0 is commit 1673774. The full `make signoff` on a clean checkout
-of commit 60d5b72 (run 29), whose design and flow files are those of
-1673774, ended **SIGNOFF PASS**: 28 checks passed, both modes, at SS, TT and
-FF, and the die-area goal is met; the project's own scripts passed in the
-same run (`signoff: 12 passed, 0 failed`). Commit 1673774 adds only that run's
-recorded figures (`runs/signoff.csv`, written by `make signoff
-SIGNOFF_FLAGS=--record`), and `signoff run --release` on a clean checkout of
-it (run 30) ended **SIGNOFF PASS** as well, with the release bars and the recorded figures compared (29 checks passed). Later commits change records and documents only.
-The release record is `runs/release-1.0.rst`, and the record of the runs
-that led to it is `runs/09-slew-patch-and-release.rst`.
+The picture is the floorplan of run 31's routed database (route stage, from
+commit 530c5e2), drawn by `make layout-picture` (`scripts/layout_dump.tcl`
+and `scripts/layout_picture.py`): SRAMs outlined and named, standard cells
+coloured by unit, spare-cell clusters boxed, supply straps and wiring left
+out.
 
-Nothing is on the pending list. These points remain and are listed in the
-integration notes:
+## Releases
 
-- The hold margin is small: +0.29 ps at FF inside the block, on the
-  `in_data` pin registers, whose data side has no slower flavour and whose
-  clock leaf has no faster one left. Flat timing at a top can read hold a few ps worse
-  than the block alone.
-- The SRAMs are the kit's fakeram macros, with one typical timing view and a
-  stated power, so figures on paths through them are estimates.
-- No scan pattern set or fault coverage exists for the block.
+| Version | Commit | Verdict | Signed off by |
+| --- | --- | --- | --- |
+| 1.0 | 1673774 | SIGNOFF PASS | run 29 (`make signoff` on a clean checkout of 60d5b72, same design and flow) and run 30 (`signoff run --release` on 1673774) |
+| 1.1 | open | not signed off yet | run 31 reached the routed design; its patch, eco and final stages and sign-off have not finished |
+
+Release 1.0 is the signed-off release. Its record is `runs/release-1.0.rst`,
+and a checkout of 1673774 rebuilds it with `make signoff`. Release 1.1 adds
+spare cells for metal-only changes (49 clusters, 1,029 cells), a fanout limit
+in both modes' constraints, hold margins by endpoint class before routing
+with a 5 ps hold goal judged by sign-off, a floorplan picture, and the
+reasons for the surviving mutants (`doc/mutants.rst`); its runs are recorded
+in `runs/10-spares-fanout-hold.rst`. On run 31's routed database the margins
+before routing left 7 endpoints under the 5 ps hold goal (run 29 had 86
+under 0 ps), no net over the slew limit, so the patch stage split nothing,
+one router marker and two spare flops over the clock-slew limit, which the
+patch stage now mends. Until 1.1 is signed off, the table of targets below
+and the hand-off describe release 1.0.
 
 The RTL is frozen at commit 173962c. None of the runs after it called for an
 RTL change. From here on, an RTL change needs a reason from a report, a
@@ -75,20 +79,21 @@ runs `signoff` on the RTL and bench (lock, design, bench, coverage, mutants),
 the reference-model tests, the four-state check, the flow through placement
 with the floorplan and SLVT checks, `signoff run --early` on the placed
 database, and the bad-input cases of the project's own checks. It ends with a
-line `ci: N passed, N failed`. On a clean clone of commit 1673774, with
-`MAKEFLAGS=THREADS=4` and an empty HOME, it took about 18 minutes beside
-other runs and ended `ci: 8 passed, 0 failed`.
+line `ci: N passed, N failed`. On a clean clone of commit a3f1d8b, with
+`MAKEFLAGS=THREADS=4` and an empty HOME, it took 1,046 s beside other runs
+and ended `ci: 8 passed, 0 failed`.
 
 | Target | What it does |
 | --- | --- |
 | `make bench` | `signoff run signoff/lieksa_rrm.toml --only lock,design,bench,coverage,mutants` |
 | `make synth`, `make place` | synthesis and the physical stages up to placement, one database per stage under `build/lieksa_rrm/` |
-| `make ci-flow` | placement plus the floorplan, SLVT and bump-source checks |
+| `make ci-flow` | placement, with the spare-cell clusters, plus the floorplan and spare-cell, SLVT and bump-source checks |
 | `make early` | `signoff run --early` on the placed database |
 | `make model` | the two Murphi models of the ordering and replay protocol (outside CI) |
 | `make xcheck`, `make check-cases` | four-state check; bad-input cases of the own checks |
-| `make final` | the stages after placement: scan, clock tree with chain stitching, global route with slew and hold repair, detailed route, the patch stage (nets whose far pins come near the slew limit are split by a buffer and routed again), the eco stage (threshold-voltage swaps on the routed database), final database and GDS |
+| `make final` | the stages after placement: scan, clock tree with chain stitching, global route with slew and hold repair, the preroute stage (setup repair on a new global route, then a hold top-up), detailed route, the patch stage (nets whose far pins come near the slew limit are split by a buffer and routed again; a safety step that normally finds nothing), the eco stage (threshold-voltage swaps on the routed database for the last setup, clock-slew and hold endpoints), final database and GDS |
 | `make signoff` | every stage, then the full `signoff` run and the project's own scripts: floorplan and scan rules on the placed and routed databases, SLVT share, four-state check, scan shift, clock skew, IR maps, the hand-off views and their read-back (hours; outside CI) |
+| `make layout-picture` | `runs/layout.png` from the final database: the floorplan with SRAMs named, standard cells coloured by unit and spare clusters boxed (`scripts/layout_dump.tcl`, `scripts/layout_picture.py`) |
 | `make handoff` | routed database, GDS, abstract LEF, Liberty and SPEF for each corner, netlist, both modes' constraints, the workload's activity and IR maps, and a manifest, under `build/lieksa_rrm/handoff` |
 | `make check-views` | reads the hand-off views back: ports and pin edges, Liberty port timing against the budgets, GDS top cell |
 
@@ -107,9 +112,9 @@ Icarus Verilog, KLayout, the ASAP7 platform of OpenROAD-flow-scripts at
 | `rtl/` | SystemVerilog, one module per file; SRAMs, clock gates and synchronizers behind wrappers |
 | `tb/` | the self-checking bench and the model of the 64x28 SRAM, which the kit does not ship |
 | `model/` | Python reference model and the Murphi models |
-| `doc/` | interface specification, design plan, review table, model checking, integration notes |
+| `doc/` | interface specification, design plan, review table, model checking, integration notes, mutant survivors |
 | `flow/` | Yosys and OpenROAD scripts by stage, constraints by mode |
-| `scripts/` | the project's own checks: floorplan rules, SLVT share, four-state simulation, clock skew, scan shift, IR maps |
+| `scripts/` | the project's own checks: floorplan and spare-cell rules, SLVT share, four-state simulation, clock skew, scan shift, IR maps; the layout picture |
 | `signoff/` | sign-off configuration; the limits file is the specification's and is locked |
 | `runs/` | run table, run records and the layout picture |
 | `tests/` | model tests; `tests/cases/` holds the inputs the project writes for its checks |
