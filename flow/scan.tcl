@@ -24,6 +24,7 @@ foreach entry $plain_flops {
   set name [$inst getName]
   set orient [$inst getOrient]
   set status [$inst getPlacementStatus]
+  set group [$inst getGroup]
   lassign [$inst getLocation] x y
   set nets {}
   set held {}
@@ -50,6 +51,11 @@ foreach entry $plain_flops {
   }
   if {$status eq "FIRM"} {
     lappend firm_flops $inst
+  }
+  # The ring node's flops keep their fence, which legalization would
+  # otherwise push them out of, since it is exclusive.
+  if {$group ne "NULL"} {
+    $group addInst $inst
   }
   $inst setOrient $orient
   $inst setLocation $x $y
