@@ -186,14 +186,36 @@ start of its third iteration::
     [ERROR DRT-1231] Pin u_holding.bank_rd_data\[507\]$_DFF_P_/SI does not have access point
 
 on a net that the stage had not touched, 90 um from the new buffers. The
-stage now destroys such a net's wires and routes again, at most three times;
-that version was running when this record was written.
+stage now destroys such a net's wires and routes again, at most three times.
+With that version (97342c1) the same pin stopped the first attempt again
+after 46 minutes, and the second attempt was still routing when this record
+was written.
+
+Ring node fence
+---------------
+
+The floorplan check on run 31's routed database failed one rule::
+
+    FAIL spare_places     1 spare cells out of place: spare_r1_flop outside region r
+
+The scan stage rebuilds every flop as an SDFH instance, and the new
+instance was not in the ring node's exclusive group, so the legalizer pushed
+it out of the fence. The same held for the ring node's own flops: all 48
+``u_ring_node`` flops lay outside the fence on the routed database, so since
+the scan stage was written the fence has shaped only global placement. The
+scan stage now adds each rebuilt flop to its old group (96119ec). A scratch
+scan stage on run 31's placement then has 120 members in the group (the 99
+``ring_clk`` flops and the ring cluster's 21 spares) and none outside the
+fence, and spare_places passes. The change invalidates every stage of run 31
+from the scan stage on.
 
 What stays open
 ---------------
 
-- The patch, eco and final stages of run 31 with the committed scripts, and
-  the full sign-off of release 1.1, have not run to the end. No sign-off
+- The next run must start again from the scan stage (fence group), and its
+  patch, eco and final stages and the full sign-off of release 1.1 have not
+  run. Run 31's databases from the scan stage on do not match the
+  committed scripts. No sign-off
   figure of the 1.1 database exists yet: the hold goal, the fanout limit,
   clock slew and the router's checker are judged there.
 - The patch stage's reroute goes over the whole die and costs as much as a

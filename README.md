@@ -22,7 +22,7 @@ out.
 | Version | Commit | Verdict | Signed off by |
 | --- | --- | --- | --- |
 | 1.0 | 1673774 | SIGNOFF PASS | run 29 (`make signoff` on a clean checkout of 60d5b72, same design and flow) and run 30 (`signoff run --release` on 1673774) |
-| 1.1 | open | not signed off yet | run 31 reached the routed design; its patch, eco and final stages and sign-off have not finished |
+| 1.1 | open | not signed off yet | run 31 reached the routed design; its scripts changed after it (patch, eco and scan stages), and no sign-off run of 1.1 exists |
 
 Release 1.0 is the signed-off release. Its record is `runs/release-1.0.rst`,
 and a checkout of 1673774 rebuilds it with `make signoff`. Release 1.1 adds
@@ -34,8 +34,10 @@ in `runs/10-spares-fanout-hold.rst`. On run 31's routed database the margins
 before routing left 7 endpoints under the 5 ps hold goal (run 29 had 86
 under 0 ps), no net over the slew limit, so the patch stage split nothing,
 one router marker and two spare flops over the clock-slew limit, which the
-patch stage now mends. Until 1.1 is signed off, the table of targets below
-and the hand-off describe release 1.0.
+patch stage now mends; its floorplan check also found the ring node's flops
+pushed out of their fence by the scan stage, now fixed, so the next run
+starts again from the scan stage. Until 1.1 is signed off, the table of
+targets below and the hand-off describe release 1.0.
 
 The RTL is frozen at commit 173962c. None of the runs after it called for an
 RTL change. From here on, an RTL change needs a reason from a report, a
