@@ -188,8 +188,9 @@ start of its third iteration::
 on a net that the stage had not touched, 90 um from the new buffers. The
 stage now destroys such a net's wires and routes again, at most three times.
 With that version (97342c1) the same pin stopped the first attempt again
-after 46 minutes, and the second attempt was still routing when this record
-was written.
+after 46 minutes. The second attempt was stopped in its second iteration
+once the fence fault below made run 31's databases stale, so whether the
+retry clears DRT-1231 has not been seen.
 
 Ring node fence
 ---------------
