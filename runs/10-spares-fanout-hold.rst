@@ -210,13 +210,28 @@ scan stage on run 31's placement then has 120 members in the group (the 99
 fence, and spare_places passes. The change invalidates every stage of run 31
 from the scan stage on.
 
+Run 32: the fixed scan stage to preroute
+----------------------------------------
+
+With 96119ec the stages from scan on ran again at 8 threads in the cached
+build folder (placement unchanged)::
+
+    scan 61 s, cts 296 s, groute 552 s, preroute 274 s
+    clk sinks 19707, arrival at SS from 512.0 to 559.8 ps, spread 47.8 ps
+    worst clock slew at SS 65.4 ps at spare_b1_flop/CLK
+    hold round 0: 2715 endpoints delayed, 26 limited by setup, 2716 delay cells
+    hold round 1: 248 endpoints delayed, 26 limited by setup, 2997 delay cells
+    hold round top-up: 307 endpoints delayed, 26 limited by setup, 3304 delay cells
+
+The preroute stage's setup repair left -1.8 ps at SS (TNS -4.1 ps) and
+-1.3 ps of hold at FF before the top-up, against -17.8 and +5.7 ps on run 31;
+utilization 53.0%, no overflow. Its route stage has not run.
+
 What stays open
 ---------------
 
-- The next run must start again from the scan stage (fence group), and its
-  patch, eco and final stages and the full sign-off of release 1.1 have not
-  run. Run 31's databases from the scan stage on do not match the
-  committed scripts. No sign-off
+- Run 32 has the fixed flow up to the preroute stage. Its route, patch, eco
+  and final stages and the full sign-off of release 1.1 have not run. No sign-off
   figure of the 1.1 database exists yet: the hold goal, the fanout limit,
   clock slew and the router's checker are judged there.
 - The patch stage's reroute goes over the whole die and costs as much as a

@@ -321,6 +321,16 @@ ran at 14, and run 30's sign-off at 6.
      - 1 router marker (net10671 at bank 3's pin face)
      - 115,140 (route stage's count, taps included)
      - 38,442
+   * - 32 run 31's placement with the scan stage keeping the fence group
+     - 96119ec
+     - preroute stage (setup repair and hold top-up on a global route); not routed
+     - -1.8 at global route
+     - -0.004
+     - -1.3 at global route, before the top-up
+     - 0
+     - not run
+     - 114,828 (taps included)
+     - n/a
    * - 19 and 20 rerouting ECO on run 12
      - be7c761
      - eco detailed route, killed (memory) and stopped (every net rerouted)

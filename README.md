@@ -22,7 +22,7 @@ out.
 | Version | Commit | Verdict | Signed off by |
 | --- | --- | --- | --- |
 | 1.0 | 1673774 | SIGNOFF PASS | run 29 (`make signoff` on a clean checkout of 60d5b72, same design and flow) and run 30 (`signoff run --release` on 1673774) |
-| 1.1 | open | not signed off yet | run 31 reached the routed design; its scripts changed after it (patch, eco and scan stages), and no sign-off run of 1.1 exists |
+| 1.1 | open | not signed off yet | run 31 reached the routed design and its scripts changed after it; run 32, with the fixed scan stage, reached the preroute stage; no sign-off run of 1.1 exists |
 
 Release 1.0 is the signed-off release. Its record is `runs/release-1.0.rst`,
 and a checkout of 1673774 rebuilds it with `make signoff`. Release 1.1 adds
@@ -81,8 +81,8 @@ runs `signoff` on the RTL and bench (lock, design, bench, coverage, mutants),
 the reference-model tests, the four-state check, the flow through placement
 with the floorplan and SLVT checks, `signoff run --early` on the placed
 database, and the bad-input cases of the project's own checks. It ends with a
-line `ci: N passed, N failed`. On a clean clone of commit a3f1d8b, with
-`MAKEFLAGS=THREADS=4` and an empty HOME, it took 1,046 s beside other runs
+line `ci: N passed, N failed`. On a clean clone of commit 5f700b2, with
+`MAKEFLAGS=THREADS=4` and an empty HOME, it took 1,074 s beside other runs
 and ended `ci: 8 passed, 0 failed`.
 
 | Target | What it does |
