@@ -205,6 +205,13 @@ foreach net [$block getNets] {
 # (half perimeter) are grouped within 20 um as above, and each group away
 # from the leaf buffer gets a buffer of the leaf buffer's size on the net
 # that feeds the leaf buffer.
+#
+# The builder can also hang registers on a net above its leaf level: on run
+# 32 the level-5 net clknet_5_20__leaf_clk_regs drove four spare flops of
+# channel B and the east region, spread over 133 um (half perimeter); on run
+# 31 the farthest, spare_b1_flop, read 65.7 ps of clock slew at TT once
+# routed. So every clk tree net that drives register clock pins counts as a
+# leaf here, not only those named clknet_leaf_*.
 proc sink_span {net} {
   set xs {}
   set ys {}
@@ -225,7 +232,7 @@ proc sink_span {net} {
 set span_limit [expr {50 * [$block getDbUnitsPerMicron]}]
 set wide_leaves {}
 foreach net [$block getNets] {
-  if {[string match clknet_leaf_* [$net getName]] && ![string match *ring_clk [$net getName]]
+  if {[string match clknet_* [$net getName]] && ![string match *ring_clk [$net getName]]
       && [sink_span $net] > $span_limit} {
     lappend wide_leaves $net
   }
