@@ -29,6 +29,7 @@ models' typical view and stated figures, and no scan pattern set.
 
 Version 1.1 is open. It adds spare cells for metal-only changes, a fanout
 limit in both modes, hold margins before routing with a 5 ps hold goal that
-sign-off judges, and the reasons for the surviving mutants. Its first run
-(run 31) has reached the routed design; its sign-off has not run yet, so the
-hand-off and these notes still describe version 1.0.
+sign-off judges, and the reasons for the surviving mutants. Its runs 31
+and 33 have reached the routed design, each with one router marker at the
+same SRAM pin face; no sign-off of it has ended, so the hand-off and these
+notes still describe version 1.0.

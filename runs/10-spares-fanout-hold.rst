@@ -230,6 +230,9 @@ utilization 53.0%, no overflow. Its route stage has not run.
 What stays open
 ---------------
 
+The record of run 33 (release 1.1 from an empty build folder) supersedes
+this list where they differ.
+
 - Run 32 has the fixed flow up to the preroute stage. Its route, patch, eco
   and final stages and the full sign-off of release 1.1 have not run. No sign-off
   figure of the 1.1 database exists yet: the hold goal, the fanout limit,

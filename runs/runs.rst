@@ -331,6 +331,16 @@ ran at 14, and run 30's sign-off at 6.
      - not run
      - 114,828 (taps included)
      - n/a
+   * - 33 empty build folder, wide-leaf split on every clk tree net
+     - fd31500
+     - route stage; patch stage's second detailed route running when recorded
+     - -3.0 at preroute; -25.4 at the route stage's global route; -31.8 on the routed database's placement estimate
+     - -0.129 on the routed database's placement estimate
+     - +5.7 at preroute; +3.9 on the routed database's placement estimate
+     - 0
+     - 1 router marker (net10707 at bank 3's pin face)
+     - 115,416 (route stage's count, taps included)
+     - 38,458
    * - 19 and 20 rerouting ECO on run 12
      - be7c761
      - eco detailed route, killed (memory) and stopped (every net rerouted)
@@ -355,4 +365,5 @@ decided something:
 - Stacked-macro gap, wide clock leaves and the skew measure (runs 22 to 27)
 - Slew patch, capture-register hold step and the release run (runs 28 to 30)
 - Release 1.0 (runs 29 and 30)
-- Spare cells, fanout limit and hold margins (run 31)
+- Spare cells, fanout limit and hold margins (runs 31 and 32)
+- Release 1.1 from an empty build folder (run 33)

@@ -22,7 +22,7 @@ out.
 | Version | Commit | Verdict | Signed off by |
 | --- | --- | --- | --- |
 | 1.0 | 1673774 | SIGNOFF PASS | run 29 (`make signoff` on a clean checkout of 60d5b72, same design and flow) and run 30 (`signoff run --release` on 1673774) |
-| 1.1 | open | not signed off yet | run 31 reached the routed design and its scripts changed after it; run 32, with the fixed scan stage, reached the preroute stage; no sign-off run of 1.1 exists |
+| 1.1 | open | not signed off yet | run 33, from an empty build folder on fd31500, reached the routed design with one router marker; its patch, eco and final stages and its sign-off have not ended; runs 31 and 32 came before it |
 
 Release 1.0 is the signed-off release. Its record is `runs/release-1.0.rst`,
 and a checkout of 1673774 rebuilds it with `make signoff`. Release 1.1 adds
@@ -30,13 +30,16 @@ spare cells for metal-only changes (49 clusters, 1,029 cells), a fanout limit
 in both modes' constraints, hold margins by endpoint class before routing
 with a 5 ps hold goal judged by sign-off, a floorplan picture, and the
 reasons for the surviving mutants (`doc/mutants.rst`); its runs are recorded
-in `runs/10-spares-fanout-hold.rst`. On run 31's routed database the margins
-before routing left 7 endpoints under the 5 ps hold goal (run 29 had 86
-under 0 ps), no net over the slew limit, so the patch stage split nothing,
-one router marker and two spare flops over the clock-slew limit, which the
-patch stage now mends; its floorplan check also found the ring node's flops
-pushed out of their fence by the scan stage, now fixed, so the next run
-starts again from the scan stage. Until 1.1 is signed off, the table of
+in `runs/10-spares-fanout-hold.rst` (runs 31 and 32) and
+`runs/11-empty-build-run33.rst` (run 33). Run 33, the first from an empty
+build folder, met the fanout limit and slew margin again (the patch stage
+found no net to split), left no register clock pin over the clock-slew
+check, reached the preroute stage with +5.7 ps of hold at FF and -3.0 ps of
+setup at SS, and ended its detailed route with one M2 spacing marker at the
+west pin face of a bank SRAM, the same face as run 31's. That marker sends
+the patch stage into a second whole-die detailed route, and on run 33's
+machine the route stage alone took 12,061 s, so no sign-off of 1.1 has
+ended. Until 1.1 is signed off, the table of
 targets below and the hand-off describe release 1.0.
 
 The RTL is frozen at commit 173962c. None of the runs after it called for an
@@ -81,9 +84,10 @@ runs `signoff` on the RTL and bench (lock, design, bench, coverage, mutants),
 the reference-model tests, the four-state check, the flow through placement
 with the floorplan and SLVT checks, `signoff run --early` on the placed
 database, and the bad-input cases of the project's own checks. It ends with a
-line `ci: N passed, N failed`. On a clean clone of commit 5f700b2, with
-`MAKEFLAGS=THREADS=4` and an empty HOME, it took 1,074 s beside other runs
-and ended `ci: 8 passed, 0 failed`.
+line `ci: N passed, N failed`. On a clean clone of commit fd31500, with
+`MAKEFLAGS=THREADS=4` and an empty HOME, it took 2,398 s beside run 33's
+first stages and ended `ci: 8 passed, 0 failed` (on 5f700b2, on a faster
+machine, 1,074 s).
 
 | Target | What it does |
 | --- | --- |
