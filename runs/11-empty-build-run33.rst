@@ -65,22 +65,27 @@ Detailed route
 The route stage took 12,061 s. Of its detailed route (3 h 2 min), the
 first four iterations took 2 h 49 min (49, 66, 35 and 19 minutes, with
 32,003, 5,668, 4,191 and 134 markers after them); from the eighth iteration
-on, one marker stayed through the remaining iterations, which took seconds
-each::
+on (42 of the 49 iterations), one marker stayed; those iterations took
+seconds each::
 
     violation type: Metal Spacing
         srcs: net:net10707 inst:u_holding.g_bank\[3\].u_sram_low.u_macro
         bbox = (247.9550, 135.9180) - (247.9680, 135.9360) on Layer M2
 
 ``u_holding.g_bank[3].u_sram_low.u_macro`` (fakeram7_256x256, R0) has its
-west edge at x = 247.968 um, so the marker is an M2 wire end 13 nm outside
-the macro's pin face. net10707 is a placement repair buffer
+west edge at x = 247.968 um, and its abstract blocks M2 over the whole macro
+(one M2 obstruction from the west edge to the east edge); its pins on that
+face (``wd_in[53]`` to ``wd_in[73]`` here) are on M4. The marker box is
+the 13 nm gap between the end of an M2 wire (18 nm wide) and that
+obstruction, less than the M2 spacing. net10707 is a placement repair buffer
 (``place10707``, BUFx2) driving three XOR2 and a NOR2 input; it does not
 connect to the SRAM. Run 31's only marker was the same kind on the same
-macro edge, 1.08 um lower (net10671 at y = 134.838 um). The marker is
-therefore a property of that pin face, not of one net, and the next fix
-belongs there (a routing keep-out for other nets on M2 along the pin faces
-of the bank SRAMs), not in the patch stage.
+macro edge, 1.08 um lower (net10671 at y = 134.838 um). The rows are cut
+in the macro halo, so no cell sits there, but the halo is open to signal
+wiring on M2, and the router ends a wire too close to the obstruction and does
+not mend it in the 42 iterations that keep the one marker. The fix that follows from this is an M2
+routing keep-out strip along the faces of the bank SRAMs, wider than the M2
+spacing, which their M4 pins do not need; it has not been written or run.
 
 The patch stage routes the marked net again, and its detailed route goes
 over the whole die. It started that route at 14:18 UTC. On run 31, on the
@@ -129,8 +134,9 @@ What stays open
   ended, and runs/signoff.csv still holds release 1.0's figures.
 - The M2 spacing marker at the west pin face of
   ``u_holding.g_bank[3].u_sram_low.u_macro`` recurs (runs 31 and 33); it
-  has no fix yet, and while it stays, every run pays a second whole-die
-  detailed route in the patch stage.
+  has no fix yet (the M2 keep-out above is the next step), and while it
+  stays, every run pays a second whole-die detailed route in the patch
+  stage.
 - The hold margin before routing (+5.7 ps at FF after the top-up) has not
   yet been judged on an extraction of run 33; run 31's extraction had 7
   endpoints under the 5 ps goal before the eco stage.
