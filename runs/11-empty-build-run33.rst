@@ -80,12 +80,18 @@ the 13 nm gap between the end of an M2 wire (18 nm wide) and that
 obstruction, less than the M2 spacing. net10707 is a placement repair buffer
 (``place10707``, BUFx2) driving three XOR2 and a NOR2 input; it does not
 connect to the SRAM. Run 31's only marker was the same kind on the same
-macro edge, 1.08 um lower (net10671 at y = 134.838 um). The rows are cut
-in the macro halo, so no cell sits there, but the halo is open to signal
-wiring on M2, and the router ends a wire too close to the obstruction and does
-not mend it in the 42 iterations that keep the one marker. The fix that follows from this is an M2
-routing keep-out strip along the faces of the bank SRAMs, wider than the M2
-spacing, which their M4 pins do not need; it has not been written or run.
+macro edge, 1.08 um lower (net10671 at y = 134.838 um). The routed
+net (route stage's DEF) comes from the west on M2 at y = 135.927 um, ends at
+x = 247.941 um, drops a via to an M3 wire on the track at x = 247.941 um,
+27 nm outside the macro edge, runs north along the face to y = 172.428 um,
+above the macro, and turns east on M4. The M2 end of that via reaches
+x = 247.955 um. The rows are cut in the macro halo, so no cell sits there,
+but the halo is open to signal wiring, and the M3 track next to the face
+serves as a bypass round the SRAM whose via ends violate spacing to the
+M2 obstruction; the router does not mend it in the 42 iterations that keep
+the one marker. The fix that follows from this is a routing keep-out on M2
+and M3 along the faces of the bank SRAMs, wider than the track next to the
+edge, which their M4 pins do not need; it has not been written or run.
 
 The patch stage routes the marked net again, and its detailed route goes
 over the whole die. It started that route at 14:18 UTC. On run 31, on the
@@ -134,7 +140,7 @@ What stays open
   ended, and runs/signoff.csv still holds release 1.0's figures.
 - The M2 spacing marker at the west pin face of
   ``u_holding.g_bank[3].u_sram_low.u_macro`` recurs (runs 31 and 33); it
-  has no fix yet (the M2 keep-out above is the next step), and while it
+  has no fix yet (the M2 and M3 keep-out above is the next step), and while it
   stays, every run pays a second whole-die detailed route in the patch
   stage.
 - The hold margin before routing (+5.7 ps at FF after the top-up) has not
