@@ -74,12 +74,12 @@ VARS_place     = PLACE_DENSITY CLOCK_PERIOD_PS SPARE_SHARE SPARE_REACH MACRO_HAL
 FILES_place    = flow/constraints/func.sdc flow/checks.tcl flow/spares.tcl
 FILES_scan     = flow/constraints/func.sdc
 FILES_cts      = flow/constraints/func.sdc flow/scan_chains.tcl flow/clock_tree.tcl
-FILES_groute   = flow/constraints/func.sdc flow/hold.tcl flow/summary.tcl
+FILES_groute   = flow/constraints/func.sdc flow/hold.tcl flow/summary.tcl flow/keepouts.tcl
 FILES_preroute = flow/constraints/func.sdc flow/hold.tcl flow/summary.tcl
 FILES_route    = flow/constraints/func.sdc flow/summary.tcl
 FILES_patch    = flow/constraints/func.sdc flow/routed.tcl
 FILES_eco      = flow/constraints/func.sdc flow/routed.tcl
-FILES_final    = flow/constraints/func.sdc flow/constraints/shift.sdc
+FILES_final    = flow/constraints/func.sdc flow/constraints/shift.sdc flow/keepouts.tcl
 
 define physical_stage
 $(BUILD_DIR)/$(1)/inputs.sha: $(2) FORCE

@@ -5,6 +5,11 @@ set ::clock_tree_built 1
 read_constraints $::env(FLOW_DIR)/constraints/func.sdc
 set_propagated_clock [all_clocks]
 
+# The M2 and M3 strips along the macro faces served the router only; the
+# database, DEF and GDS carry no routing obstruction of the flow's own.
+source $::env(FLOW_DIR)/keepouts.tcl
+remove_macro_face_keepouts $block
+
 # DATABASE, NETLIST AND CONSTRAINTS
 # Written before extraction, which drops the router's patches.
 save_stage

@@ -6,6 +6,12 @@ read_constraints $::env(FLOW_DIR)/constraints/func.sdc
 unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 
+# MACRO FACE KEEP-OUTS
+# Routing strips on M2 and M3 along every macro face, kept through the
+# detailed route and taken out in the final stage (flow/keepouts.tcl).
+source $::env(FLOW_DIR)/keepouts.tcl
+add_macro_face_keepouts $block
+
 # GLOBAL ROUTE
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
 global_route -congestion_iterations 50 -congestion_report_file $stage_dir/congestion.rpt -verbose
