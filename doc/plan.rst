@@ -345,6 +345,17 @@ end-of-line space before it turns. With cells against the pins, the router
 left M4 spacing markers beside bank 0. The keep-out leaves channels A and B
 27 um of rows.
 
+From global routing to the end of detailed routing, every macro face also
+carries a routing obstruction on M2 and M3, at least 0.1 um wide
+(``flow/keepouts.tcl``). The macros obstruct M1 to M3 over their whole area,
+and runs 31 and 33 each ended detailed routing with one M2 spacing marker at a
+bank SRAM's west face: a net ran up the M3 track 27 nm outside the face, legal
+for its wire, while the M2 end of its via came 13 nm from the macro. The
+strip's outer edge lies 8 nm inside the wire of the last track it covers, so
+the first free track keeps about 30 nm between its via end and the strip,
+over the 25 nm line-end spacing. The final stage takes the strips out before
+the database, DEF and GDS are written.
+
 ``rel_tready`` enables about 1,100 output register bits, all along the east
 edge. The place stage builds its tree by script from a strong trunk buffer at
 the root gate: three levels of fanout 6 below it, each buffer at the centre of its group
