@@ -19,17 +19,20 @@ floorplan and clocking behind it.
 Release
 -------
 
-Version 1.0 is commit 1673774. Its design and flow files are those of
-commit 60d5b72, on whose clean checkout the full ``make signoff`` (run 29)
-ended in SIGNOFF PASS; 1673774 adds the figures that run recorded. No
-target is open, and the sign-off pending list is empty. The integration
-notes give the limits that remain: a hold margin of +0.29 ps at FF on the
-``in_data`` pin registers, SRAM timing and power that rest on the fakeram
+Version 1.1 is commit 3792f97, the signed-off release. Its design and flow
+files are those of commit 1f77d79; the full ``make signoff`` of run 34, from
+an empty build folder, ended in SIGNOFF PASS, 3792f97 adds the figures that
+run recorded, and ``signoff run --release`` on 3792f97 (run 35) passed the
+release bars. It keeps version 1.0's RTL and adds spare cells for metal-only
+changes, a fanout limit in both modes, hold margins before routing with a
+5 ps hold goal that sign-off judges, routing keep-outs along the macro
+faces, and the reasons for the surviving mutants. No target is open, and the
+sign-off pending list is empty. The integration notes give the limits that
+remain: thin margins (setup +4.3 ps at SS on a ``chn_die_ready`` input
+path, hold +5.3 ps at FF), SRAM timing and power that rest on the fakeram
 models' typical view and stated figures, and no scan pattern set.
 
-Version 1.1 is open. It adds spare cells for metal-only changes, a fanout
-limit in both modes, hold margins before routing with a 5 ps hold goal that
-sign-off judges, and the reasons for the surviving mutants. Its runs 31
-and 33 have reached the routed design, each with one router marker at the
-same SRAM pin face; no sign-off of it has ended, so the hand-off and these
-notes still describe version 1.0.
+Version 1.0 is commit 1673774. Its design and flow files are those of
+commit 60d5b72, on whose clean checkout the full ``make signoff`` (run 29)
+ended in SIGNOFF PASS; 1673774 adds the figures that run recorded, and a
+checkout of it still rebuilds it.

@@ -8,11 +8,12 @@ on its north edge. The register ring, the clocks, the resets and scan enter on
 the south edge. The ports and registers are fixed in the Lieksa-RRM interface
 specification.
 
-Release 1.0 of the block is commit 1673774, signed off with SIGNOFF PASS.
-Every figure below comes from the routed design of run 29 (commit 60d5b72,
-whose design and flow files are those of the release) unless it names
-another run, and the hand-off views listed at the end were written from
-that database. What remains open is listed with its figure.
+Release 1.1 of the block is commit 3792f97, signed off with SIGNOFF PASS.
+Every figure below comes from the routed design of run 34 (the flow of
+commit 1f77d79, whose design and flow files are those of the release) unless
+it names another run, and the hand-off views listed at the end were written
+from that database. Release 1.0 (commit 1673774, run 29) has the same ports,
+outline, pins and budgets. What remains open is listed with its figure.
 
 Outline and pins
 ----------------
@@ -132,14 +133,14 @@ no room for repeater flops, so the chip route must fit in 650 ps without them.
 The mean clock arrival at the block's registers, which the budgets count from,
 is written beside each corner's timing view (``lieksa_rrm_CORNER.latency``),
 measured like the views with a sharp clock edge at the pin. For the routed
-design of run 29 it is:
+design of run 34 it is:
 
 ==========  ============  ==============
 Corner      ``clk``       ``ring_clk``
 ==========  ============  ==============
-slow        419.3 ps      62.1 ps
-typical     319.3 ps      47.6 ps
-fast        262.1 ps      39.3 ps
+slow        450.0 ps      60.2 ps
+typical     340.8 ps      46.2 ps
+fast        278.0 ps      38.2 ps
 ==========  ============  ==============
 
 The chip's clock tree must clock the registers on the other side of each
@@ -156,13 +157,14 @@ within each clock leaf.
 =======  ============  ===========================
 Chains   Clock         Flops a chain
 =======  ============  ===========================
-0 to 14  ``clk``       1,309 to 1,312
-15       ``ring_clk``  99
+0 to 14  ``clk``       1,312 to 1,315
+15       ``ring_clk``  100
 =======  ============  ===========================
 
 - Shift runs with ``scan_en`` high and both clocks at 100 MHz, under the
   ``shift`` constraints. The tester drives and strobes every port at 40% of
-  the shift period. A full load takes 1,312 cycles, 13.1 us.
+  the shift period. A full load takes 1,315 cycles, 13.2 us. The chains include the spare
+  flops, one in each spare cluster.
 - The scan flops have only an inverted output, so data inverts at every flop
   along a chain. The pattern generator takes the polarity of each flop from
   the netlist.
@@ -172,7 +174,7 @@ Chains   Clock         Flops a chain
   next edge.
 - Capture runs with ``scan_en`` low. No pattern set or fault coverage figure
   exists for the block, and the chip's pattern generation supplies them. A
-  shift through every chain has been simulated on the final netlist (run 29).
+  shift through every chain has been simulated on the final netlist (run 34).
 
 Spare cells and metal-only changes
 ----------------------------------
@@ -333,22 +335,24 @@ each run's voltage files.
 Sign-off state and open items
 -----------------------------
 
-The full sign-off run of the routed design of run 29 ended in SIGNOFF PASS,
+The full sign-off run of the routed design of run 34 ended in SIGNOFF PASS,
 and the pending list is empty. The static drop at the workload's power is
 2.02% on VDD, at the power pins of the north strip's slot-table SRAM
-``u_slots.u_sram_high``, and 2.25% on VSS, at the root buffer of the
-register clock tree in channel A (``clkbuf_0_clk_regs``). The check solves
-a linear network with fixed currents, so at 1.25 times that power the drop
-scales to 2.52% and 2.81%, against 3%; that figure was computed, not run.
-The SRAM point is set by the M5 to M6 vias over the small SRAMs, two M6
-rows of each net. The VSS point lies among the clock buffers in channel A,
-level with the gap between the stacked bank SRAMs (y = 87.5 um).
+``u_slots.u_sram_high``, and 2.07% on VSS, at the power pins of the other
+slot-table SRAM ``u_slots.u_sram_low``. The check solves a linear network
+with fixed currents, so at 1.25 times that power the drop scales to 2.53%
+and 2.59%, against 3%; that figure was computed, not run. The SRAM points
+are set by the M5 to M6 vias over the small SRAMs, two M6 rows of each net.
+The next VSS point, at 1.82%, lies among the clock buffers in channel A,
+level with the gap between the stacked bank SRAMs (y = 86.4 um).
 
-The hold margin is small. At FF the worst hold slack is +0.29 ps, on the
-``in_data[85]`` pin register, whose two input buffers are already in the
-slowest flavour, and whose clock leaf and register already have the
-flavours that help. Flat timing at the top can read hold a few ps worse
-than the block alone, so the chip should time the ``in_data`` ports flat.
+The timing margins are small. At SS the worst setup slack is +4.3 ps, on
+the ``chn_die_ready[14]`` input path to its pin register. At FF the worst
+hold slack is +5.3 ps, from ``u_holding.stage_a_data[120]`` to the scan
+input of ``u_holding.read_pipe[17]``; the ``chn_die_ready`` pin registers
+reached the 5 ps hold goal through slower flavours chosen after routing.
+Flat timing at the top can read hold a few ps worse than the block alone,
+so the chip should time the ``chn_die_ready`` and ``in_data`` ports flat.
 
 These points also limit what the views can be used for:
 
@@ -404,15 +408,18 @@ Each Liberty view must read into OpenSTA and meet the specification's port
 budgets at its corner, counted from that corner's mean clock arrival. The
 netlist must read into OpenSTA with the slow SPEF, leaving no connected
 driver without parasitics, and with both modes' SDC, leaving no name
-unresolved. On the views of run 29 it passes, and the flat timing reads
-+18.9 ps of setup and +6.9 ps of hold at the slow corner, as sign-off does.
-The Liberty views meet every budget at every corner. The worst setup is
-+94.2 ps at ``chn_issue_tag[14]`` (slow), and the worst hold +32.8 ps at
-``in_data[85]`` (fast). The manifest of the hand-off of run 29 is kept as an
-example in ``doc/handoff_manifest_run29.txt``, as ``scripts/manifest.py``
-wrote it. Its ``views_commit`` line says that the checkout held an
-uncommitted sign-off record when the views were written, the figures that
-commit 1673774 then added.
+unresolved. On the views of run 34 it passes, and the flat timing reads
++4.9 ps of setup and +7.3 ps of hold at the slow corner; sign-off reads
++4.3 ps of setup on the same ``chn_die_ready[14]`` path, because the views'
+constraints leave out the port's driving cell. The Liberty views meet every
+budget at every corner. The worst setup is +76.4 ps at ``chn_die_ready[14]``
+(slow), and the worst hold +40.7 ps at ``chn_die_ready[45]`` (fast). The
+manifest of the hand-off of run 34 is kept as an example in
+``doc/handoff_manifest_run34.txt``, as ``scripts/manifest.py`` wrote it
+(run 29's, of release 1.0, in ``doc/handoff_manifest_run29.txt``). Its
+``views_commit`` line says that the checkout held an uncommitted sign-off
+record when the views were written, the figures that commit 3792f97 then
+added.
 
 ``make check-views-cases`` spoils one view at a time (``tests/cases/views_*``)
 and expects that check to fail.

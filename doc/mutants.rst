@@ -3,10 +3,10 @@ Lieksa-RRM mutant survivors
 
 The sign-off mutants check draws 30 mutants over the whole RTL and 20 more in
 control logic, and the testbench must catch 26 and 14 of them. With the
-default draw our testbench catches 29 of 30 and 16 of 20, and the command
+default draw the testbench catches 29 of 30 and 16 of 20, and the command
 proves one more in each draw equivalent and replaces it. Five mutants survive.
-We worked each of them through the RTL to see whether any port or register can
-differ. Four cannot, and one changes ``cred_seq`` only in cycles that the
+Each of them was traced through the RTL to see whether any port or register
+can differ. Four cannot, and one changes ``cred_seq`` only in cycles that the
 specification does not define. None of the five is caught, so the testbench is
 unchanged.
 
@@ -96,8 +96,8 @@ states that value.
 Evidence
 --------
 
-The reasons above come from the RTL and the mutated netlist. We did not run a
-longer equivalence proof than the command's own, which did not decide the four
+The reasons above come from the RTL and the mutated netlist. No equivalence
+proof longer than the command's own was run; that one did not decide the four
 within its limit. In a separate simulation of all twelve testbench runs, plus
 six more seeds of five of them, monitors on the internal signals (not part of
 the testbench, which checks at the ports only) saw no CRC check for any entry

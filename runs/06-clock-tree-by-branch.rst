@@ -11,7 +11,7 @@ at 4 threads.
 Causes in run 12
 ----------------
 
-We timed the builder's tree alone, before any balancing of our own, at the
+The builder's tree alone, before any balancing by the flow, was timed at the
 slow corner on placement estimates:
 
 .. list-table::

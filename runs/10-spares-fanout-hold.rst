@@ -12,7 +12,7 @@ run table.
 What the fixes were fitted to
 -----------------------------
 
-Before changing the flow we compared run 29's global-route estimate with its
+Before the flow was changed, run 29's global-route estimate was compared with its
 extraction. The route stage's own global route of run 29 was timed again in
 a scratch session, and the patch stage's extraction of the same placement
 was read back at SS and FF.

@@ -85,6 +85,16 @@ the worst drop of each rail and where it lies, setup and hold WNS of mode
      - +18.9 / +190.5 ps
      - +6.9 / +0.29 ps
      - ``runs/ir/06-run29/``
+   * - 7
+     - the grid of row 5 with release 1.1's spare cells, hold delay cells
+       and a new clock tree and route
+     - 1f77d79
+     - run 34 routed, full sign-off
+     - 2.02% at ``u_slots.u_sram_high.u_macro``
+     - 2.07% at ``u_slots.u_sram_low.u_macro``
+     - +4.3 / +162.8 ps
+     - +7.3 / +5.3 ps
+     - ``runs/ir/07-run34/``
 
 Row 1: run 12
 -------------
@@ -392,3 +402,24 @@ VDD reads as in the scratch run of row 5. VSS is 0.15 points higher at the
 same clock buffers; the tree and the cells around them are new, and the
 difference was not analysed further. Both rails pass, and at 1.25 times the workload's power the linear
 solve scales them to 2.52% and 2.81%, against the specification's 3%.
+
+Row 7: run 34
+-------------
+
+Row 5's grid under release 1.1's design (spare clusters, about 3,000 hold
+delay cells, a new clock tree and route), with power 125.2 mW in the full
+sign-off of run 34:
+
+.. code-block:: text
+
+   drop/VDD 2.0216 % (at most 2.4), 14.2 mV at u_slots.u_sram_high.u_macro (155.761, 175.2)
+   drop/VSS 2.0693 % (at most 2.4), 14.5 mV at u_slots.u_sram_low.u_macro (170.391, 174.816)
+
+VDD is as in row 6. The worst VSS point moved from the clock root buffer in
+channel A (2.25% on run 29) to the power pins of the slot table's lower
+SRAM; on run 34 the clock buffer ``clkbuf_1_0_0_clk`` at (141.86, 86.40) is
+the next point at 1.82% (``make ir-maps``). The clock tree there is new,
+and the cause of the drop at that buffer was not analysed further. At 1.25
+times the workload's power the linear solve scales the two rails to 2.53%
+and 2.59%, against the specification's 3%; that figure was computed, not
+run.

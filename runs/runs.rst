@@ -15,7 +15,8 @@ session that routes the stage's database again. Runs 19 and 20 ran the first
 ECO stage on run 12's routed database; their figures are from before the
 edits.
 Every stage of run 29 came from 8 threads; its sign-off run and own scripts
-ran at 14, and run 30's sign-off at 6.
+ran at 14, and run 30's sign-off at 6. Run 34 likewise: stages at 8
+threads, sign-off and own scripts at 14; run 35's sign-off at 14.
 
 .. list-table::
    :header-rows: 1
@@ -341,6 +342,26 @@ ran at 14, and run 30's sign-off at 6.
      - 1 router marker (net10707 at bank 3's pin face)
      - 115,416 (route stage's count, taps included)
      - 38,458
+   * - 34 release 1.1: M2 and M3 keep-outs along the macro faces, empty build folder
+     - 1f77d79 (stages), b25c6f1 (sign-off run)
+     - final database and GDS, sign-off timing (``make signoff --record``)
+     - +4.3
+     - 0
+     - +5.3
+     - 0
+     - 0 router markers
+     - 107,004 (sign-off's count, without fillers)
+     - 38,217
+   * - 35 ``signoff run --release`` on run 34's database
+     - 3792f97
+     - sign-off only, release bars
+     - +4.3
+     - 0
+     - +5.3
+     - 0
+     - 0 router markers
+     - 107,004
+     - 38,217
    * - 19 and 20 rerouting ECO on run 12
      - be7c761
      - eco detailed route, killed (memory) and stopped (every net rerouted)
@@ -367,3 +388,4 @@ decided something:
 - Release 1.0 (runs 29 and 30)
 - Spare cells, fanout limit and hold margins (runs 31 and 32)
 - Release 1.1 from an empty build folder (run 33)
+- Release 1.1 (runs 34 and 35)
