@@ -18,12 +18,9 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-# The M6 offset keeps two M6 rows of each net across the 6 um slot-table
-# SRAMs: with the 0.96 um gap between stacked macros they stand 1.92 um
-# higher than in run 18, and at the old offset of 0.513 um only one row of
-# each net crossed them (12 M5-M6 vias a net instead of 24), which took the
-# drop at the slot tables from 2.10% to 2.70% (run 25). 2.433 um is the old
-# offset plus 1.92 um (30 M6 tracks).
+# The M6 offset of 2.561 um (32 M6 tracks above 0.513 um) puts two M6 rows
+# of each net across each 6 um slot-table SRAM. At 2.433 um VSS gets only one
+# row there.
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 2.561
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 1.0

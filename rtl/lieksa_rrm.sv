@@ -54,7 +54,8 @@ module lieksa_rrm #(
 
   // CORE RESET
   // rst_n is registered at its pin like every other input, so its tree to the
-  // core registers starts from one flop and has a whole cycle.
+  // core registers starts from one flop and has a whole cycle. The intake's
+  // ready register samples the pin as well (see rrm_intake).
   logic core_rst_n;
 
   always_ff @(posedge clk) begin
@@ -144,6 +145,7 @@ module lieksa_rrm #(
   rrm_intake u_intake (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .rst_pin_n      (rst_n),
     .scan_en        (scan_en),
     .in_valid       (in_valid),
     .in_ready       (in_ready),

@@ -2,6 +2,7 @@
 module rrm_intake (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         rst_pin_n,     // rst_n at the block's pin, one edge ahead of rst_n
   input  logic         scan_en,
 
   // west port
@@ -65,6 +66,8 @@ module rrm_intake (
   logic [7:0]   pin_offset;
   logic [511:0] pin_data;
 
+  // in_ready falls on the first edge that samples the pin low, one edge before
+  // the core reset acts, so no beat is taken on an edge that resets the intake.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ready_q <= 1'b0;
@@ -77,7 +80,7 @@ module rrm_intake (
       pin_tag <= '0;
       pin_offset <= '0;
     end else begin
-      ready_q <= 1'b1;
+      ready_q <= rst_pin_n;
       pin_valid <= in_valid;
       pin_ready <= ready_q;
       pin_last <= in_last;

@@ -80,8 +80,9 @@ set_output_delay {*}$ring -min 0 $ring_out
 
 # CROSSINGS
 # clk and ring_clk are asynchronous. Every path between them ends on a
-# synchronizer or on data held stable behind a synchronized handshake, so hold
-# is not checked and the data delay is bounded by one clk period.
+# synchronizer or carries handshake data, which is launched with its request
+# or acknowledge and first sampled two receiving-clock edges after that strobe
+# is caught. The 1000 ps bound is shorter than that, so hold is not checked.
 set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk] 1000
 set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk] 1000
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
