@@ -82,20 +82,32 @@ Each reset may be asserted alone, in any traffic, and each acts on its own
 domain only.
 
 - Core reset alone. ``rst_n`` is registered at its pin, so the reset acts from
-  the second ``clk`` edge that samples it low, and a transfer on the first such
-  edge is taken and then lost. From then on ``in_ready``, ``rel_tvalid``,
-  ``cred_valid`` and ``chn_issue_valid`` are low, and the inputs of the west,
-  east and north ports are ignored. The ring keeps running: frames for other
-  nodes are forwarded, and a frame for this block is answered with status 1.
-  Every register returns to its reset value, every held codeword is lost and
-  the sequence window restarts at 0. ``in_ready`` is high from the second edge
+  e2, the ``clk`` edge after e1, the first edge that samples ``rst_n`` low. A
+  single low sample is a full reset. From then on the inputs of the west, east
+  and north ports are ignored. The ring keeps running: frames for other nodes
+  are forwarded, and a frame for this block is answered with status 1. Every
+  register returns to its reset value, every held codeword is lost and the
+  sequence window restarts at 0. ``in_ready`` is high from the second edge
   that samples ``rst_n`` high, and beats are taken from the edge after it.
+- The last edge on which each control output can be high after ``rst_n``
+  falls:
+
+  ===================  =========  ==============================================
+  Output               Last edge  What can still pass
+  ===================  =========  ==============================================
+  ``in_ready``         e1         a beat, which the block then loses
+  ``rel_tvalid``       e2         a beat, a tlast beat included (a tlast beat on
+                                  e2 gets no credit)
+  ``cred_valid``       e2         a credit
+  ``chn_issue_valid``  e2         an issue
+  ===================  =========  ==============================================
+
 - Before ``rst_n`` is released, the command splitter, the decoder cluster and
   the sequencers must discard all work from before the reset, rereads in
   flight included. The block cannot recognize old work, because an old
   sequence number can fall inside the new window.
-- The DMA must discard a codeword that has no accepted tlast beat when
-  ``rst_n`` falls.
+- The DMA must discard a codeword that has no tlast beat accepted by e2, and
+  the sequencers an issue taken on e2.
 - Ring reset alone. ``ring_rst_n`` acts from the first ``ring_clk`` edge that
   samples it low. ``ring_out_valid`` is low, and symbols arriving on the ring
   are dropped, not forwarded, so the ring is broken at this node while the
@@ -233,8 +245,9 @@ Decoder cluster, command splitter and host DMA
 
 - A codeword is exactly 16 beats of 512 bits with ``in_last`` on beat 15.
   Beats of one codeword may have gaps but never interleave with another.
-  ``in_ready`` is high whenever the core is out of reset, and the block never
-  stalls intake on its retry queue.
+  ``in_ready`` is high from the second edge that samples ``rst_n`` high until
+  the first edge that samples it low, and the block never stalls intake on
+  its retry queue.
 - The splitter keeps at most 64 sequence numbers outstanding. It spends a
   credit for each codeword and gets it back on ``cred_valid`` with
   ``cred_seq``, one cycle after the codeword's tlast beat is accepted.

@@ -27,18 +27,41 @@ Clocks and resets
 All four are on the south edge. Every functional port except the ring
 belongs to ``clk``. All ports are sampled and driven on the rising edge.
 
-Core reset. ``rst_n`` is registered at its pin like every other input, so the
-core reset acts from the second edge that samples ``rst_n`` low. From then on,
-while ``rst_n`` stays low, ``in_ready``, ``rel_tvalid``, ``cred_valid`` and
-``chn_issue_valid`` are low. A transfer on the first such edge is taken in and
-then lost with the reset. A core reset loses every codeword held or in flight, returns
-the sequence window to head 0, clears the counters and restores the default
-register values. ``in_ready`` rises on the second edge that samples
-``rst_n`` high. The command splitter, the decoder cluster and the
-channel sequencers must discard all work from before the reset, including
-rereads in flight, before ``rst_n`` is released, and sequence numbers restart
-at 0. The block does not drain or filter old work, because an old sequence
-number can fall inside the new window.
+Core reset. ``rst_n`` is registered at its pin like every other input. Let e1
+be the first edge that samples ``rst_n`` low and e2 the edge after it. The
+core reset acts from e2, so a single low sample resets the core, and it acts
+on every edge after one that samples ``rst_n`` low. A core reset loses every
+codeword held or in flight, returns the sequence window to head 0, clears the
+counters and restores the default register values. The control outputs fall
+as follows and stay low until the reset ends:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - Last edge with the output high
+     - Note
+   * - ``in_ready``
+     - e1
+     - A register that samples the ``rst_n`` pin itself. A beat on e1 is
+       taken in and then lost with the reset.
+   * - ``rel_tvalid``
+     - e2
+     - A beat on e2 can still pass, a tlast beat included. A tlast beat
+       accepted on e2 gets no credit.
+   * - ``cred_valid``
+     - e2
+     - A credit on e2 can still pass.
+   * - ``chn_issue_valid``
+     - e2
+     - An issue on e2 can still pass.
+
+``in_ready`` rises on the second edge that samples ``rst_n`` high. The
+command splitter, the decoder cluster and the channel sequencers must discard
+all work from before the reset, including an issue on e2 and rereads in
+flight, before ``rst_n`` is released, and sequence numbers restart at 0. The
+block does not drain or filter old work, because an old sequence number can
+fall inside the new window.
 
 Ring reset. ``ring_rst_n`` acts from the first ``ring_clk`` edge that samples
 it low. It must be driven within 400 ps of its ``ring_clk`` edge, because it
@@ -211,8 +234,9 @@ and ``in_ready`` are both high. The sideband fields (``in_seq``, ``in_die``,
 codeword and ignored on the others. Beats of one codeword may have gaps
 between them but never interleave with another codeword.
 
-``in_ready`` is high whenever the core is out of reset. Intake never stalls
-on the retry queue, the holding buffer or the slot table.
+``in_ready`` is high from the second edge that samples ``rst_n`` high until
+the first edge that samples it low. Intake never stalls on the retry queue,
+the holding buffer or the slot table.
 
 The beat counter defines codeword boundaries: the sixteenth beat after a first
 beat ends the codeword. Each beat on which ``in_last`` disagrees with beat 15
@@ -260,6 +284,10 @@ beat 15 is written and its intake CRC is recorded. An accepted codeword with
 above the step limit it goes to dead with ``uncorrectable`` set, and otherwise
 its step count is incremented and it goes to retry wait. The step count of a
 first arrival starts at 0, so it counts the rereads requested.
+
+A first beat taken on edge T is decided on edge T+3. The entry changes state
+on that edge, and STEP_LIMIT and ERROR_INJECT are used as they stand after
+edge T+2.
 
 The first beat of every accepted arrival, passing or failing, records
 ``in_tag`` and ``in_offset`` for the codeword. ``in_die`` is recorded on the
@@ -369,10 +397,11 @@ intake byte order. It is not visible at the ports; only the comparison is.
 
 Credits. One credit is returned for each codeword released: ``cred_valid`` is
 high for one cycle, with ``cred_seq``, in the cycle after its tlast beat is
-accepted. The head advances on the edge that accepts the tlast beat.
+accepted. The head advances on the edge after the one that accepts the tlast
+beat, which is the edge that ends the credit's cycle.
 
 A core reset can cut a codeword short on the release port. The DMA must
-discard a codeword that has no accepted tlast beat when ``rst_n`` falls.
+discard a codeword that has no tlast beat accepted by e2 (Clocks and resets).
 
 Hole timer. The timer counts cycles while the head entry is in retry wait or
 retry out, or is empty while at least one younger entry of the window is
@@ -405,7 +434,7 @@ unchanged.
      - ``0x00`` (the ring master)
    * - 1
      - bit 7 = 0, bit 6 = write, bits 5:0 = 0
-     - bit 7 = 1, bit 6 = write, bits 1:0 = status
+     - bit 7 = 1, bit 6 = write, bits 5:2 = 0, bits 1:0 = status
    * - 2
      - register address
      - register address
@@ -480,11 +509,13 @@ while the core is in reset (``rst_n``). A ring reset leaves them as they are.
      - arm
      - RW
      - 0
-     - Arms one bit flip. Arm is sampled two cycles after the first beat of
-       every accepted passing codeword is taken on the port, and the first
-       such codeword that finds it set gets the flip, after its intake CRC
+     - Arms one bit flip. For every accepted passing codeword, arm, beat and
+       bit are sampled on the third edge after the edge that takes its first
+       beat, so a write that executes on the second edge is seen. The first
+       such codeword that finds arm set gets the flip, after its intake CRC
        is computed, so that it leaves with ``crc_error`` set. The block
-       clears arm two cycles after sampling it. Writing 0 disarms.
+       clears arm only on the edge after a sample that found it set.
+       Writing 0 disarms.
    * -
      -
      - 4:1
@@ -614,13 +645,13 @@ Ring accesses that meet core updates of the same register in one cycle:
      - Core update
      - Outcome
    * - ERROR_INJECT
-     - the block clears arm after sampling it
+     - the block clears arm on the edge after a sample that found it set
      - the ring write wins: the register takes the written value, and arm
-       stays 1 if the write sets it. A write one edge earlier, between the
-       sampling and the clear, keeps its beat and bit but loses its arm,
-       and no flip follows from it.
+       stays 1 if the write sets it. A write on the sampling edge keeps its
+       beat and bit but loses its arm, and no flip follows from it.
    * - HEAD
-     - the head advances on an accepted tlast
+     - the head advances on the edge after the one that accepts a tlast
+       beat
      - the read returns the value before the advance
    * - Counters
      - increment

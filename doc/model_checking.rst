@@ -271,8 +271,11 @@ turning it off fails.
 
 The models also fix these points, which the specification should state:
 
-* the head advances on the edge that accepts the tlast beat, and the credit follows
-  one cycle later, so an arrival for head + 64 before then is outside the window;
+* the head advances on the edge after the one that accepts the tlast beat, which is
+  the edge that ends the credit's cycle, so an arrival for head + 64 before then is
+  outside the window. The pipeline model advances the head on the tlast edge itself,
+  one edge before the block does, and registers the credit there. No arrival meets
+  that edge, because the command for head + 64 needs the credit first;
 * the retry queue issues in the order of enqueue, and codewords waiting for a free
   entry enter oldest sequence number first;
 * the sequencer keeps ready low for at least one cycle after a capture, and the block
@@ -296,7 +299,11 @@ specification leaves open or states two ways:
 * The ``step`` field is the step count. A codeword that times out in retry wait counts
   a reread that was never issued.
 * ERROR_INJECT applies to the next passing codeword whose first beat is accepted after
-  the arm bit is set, and the arm bit clears when the flipped beat is written.
+  the arm bit is set. The specification's rule is the block's: arm, beat and bit are
+  sampled on the third edge after the edge that takes the first beat, and arm clears on
+  the next edge. The model has no edges, so it reads arm on the first beat and beat and
+  bit at the flipped beat, where it also clears arm. The two differ only for a write to
+  ERROR_INJECT inside a codeword, which no test of the model makes.
 * A read of an unmapped address returns status 2 and data 0.
 * PROTOCOL_ERRORS counts every misplaced ``in_last`` beat and a missing one.
 * POLICY15 is never used, since a step count of at most 15 uses entries 0 to 14.

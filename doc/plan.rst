@@ -424,18 +424,27 @@ skid register, and the policy table. Their test enable is ``scan_en``.
 Signals                                    Direction     Scheme
 =========================================  ============  ==================================
 ``hs_req``                                 ring to core  Two-flop synchronizer
-``hs_write``, ``hs_addr``, ``hs_wdata``    ring to core  Held stable while the request is
-                                                         high, sampled after the
-                                                         synchronized request
+``hs_write``, ``hs_addr``, ``hs_wdata``    ring to core  Launched with the request at the
+                                                         latest, held
+                                                         until the acknowledge returns,
+                                                         first sampled two ``clk``
+                                                         edges after the request is
+                                                         caught
 ``hs_ack``                                 core to ring  Two-flop synchronizer
-``hs_status``, ``hs_rdata``                core to ring  Held by the core, sampled after
-                                                         the synchronized acknowledge
+``hs_status``, ``hs_rdata``                core to ring  Launched with the acknowledge,
+                                                         held until the next request,
+                                                         first sampled two ``ring_clk``
+                                                         edges after the acknowledge is
+                                                         caught
 ``ring_rst_n``                             ring to core  Reset synchronizer for the core
                                                          half of the handshake
 =========================================  ============  ==================================
 
-The held data paths are bounded by a maximum delay of 1.0 ns, the faster
-period, rather than cut.
+The data paths are bounded by a maximum delay of 1.0 ns, the faster period,
+rather than cut. The data leaves on the same edge as its strobe, and the
+bound is shorter than the two receiving-clock edges between the strobe's
+first capture and the first sample of the data, so the data is settled when
+it is sampled.
 
 Scan
 ----
@@ -553,10 +562,13 @@ reset, and each acts on its own domain alone.
 
 - ``rst_n`` resets the control flops (states, valid bits, pointers, counters,
   registers). Data registers and SRAM contents are not reset, and every use of
-  them is qualified by a valid bit. ``in_ready``, ``rel_tvalid``,
-  ``cred_valid`` and ``chn_issue_valid`` are low from the second edge that
-  samples ``rst_n`` low, because ``rst_n`` is registered at its pin like every
-  other input and is not pipelined further inside the block.
+  them is qualified by a valid bit. ``rst_n`` is registered at its pin like
+  every other input and is not pipelined further inside the block, so the
+  core reset acts from the edge after the first edge that samples ``rst_n``
+  low. ``rel_tvalid``, ``cred_valid`` and ``chn_issue_valid`` are cleared on
+  that edge. ``in_ready`` (``ready_q`` in the intake) samples the ``rst_n``
+  pin as well and falls one edge earlier, so no beat is taken on an edge from
+  which the intake is reset.
 - A core reset loses every codeword and restarts the sequence window at 0. The
   block does not drain. The decoder cluster, the command splitter and the
   sequencers must discard all pre-reset work before ``rst_n`` is released,

@@ -127,12 +127,12 @@ reason = "the ring reset enters the core half of the handshake through a two-flo
 [[crossing]]
 scheme = "qualified"
 from = ["hs_addr", "hs_write", "hs_wdata"]
-reason = "held by the ring node from before the request rises until the acknowledge returns; the core samples them only while its synchronized request is high"
+reason = "loaded by the ring node on or before the ring_clk edge that raises the request and held until the acknowledge returns; the core first samples them two clk edges after it catches the request, later than the 1.0 ns max delay that bounds them"
 
 [[crossing]]
 scheme = "qualified"
 from = ["hs_status", "hs_rdata"]
-reason = "held by the core half from before the acknowledge rises until the request falls; the ring node samples them only once its synchronized acknowledge is high"
+reason = "loaded by the core half on the clk edge that raises the acknowledge and held until the next request; the ring node first samples them two ring_clk edges after it catches the acknowledge, later than the 1.0 ns max delay that bounds them"
 
 # GOALS OF THE PROJECT
 # Hold margin in the block for flat timing at the top, which reads hold a
