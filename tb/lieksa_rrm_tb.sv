@@ -184,6 +184,9 @@ module lieksa_rrm_tb;
   bit rst_prev2 = 1'b1;  // rst_n two edges back: the block registers rst_n at its pin
   bit core_seen_reset = 1'b0;
   longint reset_release_cycle = 0;
+  bit reset_request = 1'b0;        // drive rst_n low once the decoder offers a middle beat
+  bit reset_entry_middle = 1'b0;   // a middle beat was on the bus at the first edge that sampled rst_n low
+  int middle_beat_resets = 0;      // resets with in_valid high into the edge from which the core reset acts
 
   // register model
   logic [3:0] step_limit;
@@ -265,6 +268,7 @@ module lieksa_rrm_tb;
   int in_gap_percent = 0;
   bit idle_hold = 1'b0;      // idle beats keep the last values instead of random ones
   bit reset_junk = 1'b1;
+  bit beat_offered = 1'b0;         // in_valid driven high for the next cycle
   int fillers_sent = 0;
   int last_gap_left = 0;
 
@@ -806,6 +810,11 @@ module lieksa_rrm_tb;
       if (in_ready !== 1'b0 || rel_tvalid !== 1'b0 || cred_valid !== 1'b0 || chn_issue_valid !== 1'b0)
         fail($sformatf("port active during core reset: in_ready %b rel_tvalid %b cred_valid %b chn_issue_valid %b",
                        in_ready, rel_tvalid, cred_valid, chn_issue_valid));
+    end else if (!rst_prev) begin
+      if (in_ready !== 1'b0 && in_valid === 1'b1)
+        fail("beat taken on the edge from which the core reset acts: in_ready high one edge after rst_n was sampled low");
+      else if (in_ready !== 1'b0)
+        fail("in_ready high one edge after rst_n was sampled low");
     end else if (in_ready !== 1'b1) begin
       fail("in_ready low while the core is out of reset");
     end
@@ -876,9 +885,16 @@ module lieksa_rrm_tb;
 
   task automatic decoder_step();
     int gap;
+    bit junk;
+    beat_offered = 1'b0;
     if (!rst_n) begin
+      // The decoder sees the reset one cycle late, so a beat on the bus keeps in_valid high into the
+      // edge from which the core reset acts.
+      junk = 1'($urandom);
+      if (rst_prev && in_valid)
+        junk = 1'b1;
       current_job = null;
-      in_valid <= #(DRIVE_DELAY) reset_junk ? 1'($urandom) : 1'b0;
+      in_valid <= #(DRIVE_DELAY) reset_junk ? junk : 1'b0;
       in_data <= #(DRIVE_DELAY) random_beat();
       in_last <= #(DRIVE_DELAY) 1'($urandom);
       in_seq <= #(DRIVE_DELAY) 16'($urandom);
@@ -908,6 +924,7 @@ module lieksa_rrm_tb;
       gap = 100;
     end
     if (current_job != null && int'($urandom_range(99)) >= gap) begin
+      beat_offered = 1'b1;
       in_valid <= #(DRIVE_DELAY) 1'b1;
       in_data <= #(DRIVE_DELAY) current_data;
       in_last <= #(DRIVE_DELAY) current_job.last_beats[current_beat];
@@ -978,8 +995,12 @@ module lieksa_rrm_tb;
   always @(posedge clk) begin
     cycle = cycle + 1;
     if (!rst_n) begin
-      if (rst_prev)
+      if (rst_prev) begin
+        reset_entry_middle = in_valid === 1'b1 && in_ready === 1'b1 && in_beat >= 1 && in_beat <= 14;
         reset_models();
+      end else if (rst_prev2 && reset_entry_middle && in_valid === 1'b1) begin
+        middle_beat_resets++;
+      end
     end else if (rst_prev) begin
       check_credit();
       monitor_release();
@@ -995,6 +1016,13 @@ module lieksa_rrm_tb;
     sequencer_step();
     decoder_step();
     dma_step();
+
+    // reset request, taken when a middle beat goes on the bus
+    if (reset_request && rst_n && beat_offered && current_beat >= 1 && current_beat <= 14) begin
+      rst_n <= #(DRIVE_DELAY) 1'b0;
+      reset_request = 1'b0;
+    end
+
     rst_prev2 = rst_prev;
     rst_prev = rst_n;
   end
@@ -1242,6 +1270,19 @@ module lieksa_rrm_tb;
     @(posedge clk);
   endtask
 
+  // Returns on the first edge that samples rst_n low.
+  task automatic reset_mid_codeword();
+    int waited;
+    waited = 0;
+    reset_request = 1'b1;
+    while (rst_n !== 1'b0) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 2000)
+        fatal("no middle beat offered for a core reset within 2000 cycles");
+    end
+  endtask
+
   // TRAFFIC
   function automatic codeword_job add_codeword(int seq, int plan);
     codeword_job job;
@@ -1422,10 +1463,9 @@ module lieksa_rrm_tb;
     core_reset_traffic(0, 150, 25);
     wait_released(40, 6000);
 
-    // long reset with ring traffic inside it
-    @(posedge clk);
-    rst_n <= #(DRIVE_DELAY) 1'b0;
-    wait_cycles(20);
+    // long reset from a middle beat, with ring traffic inside it
+    reset_mid_codeword();
+    wait_cycles(19);
     ring_access(1'b0, ADDR_ID, '0, read_data, status);
     if (status != 2'd1)
       fail($sformatf("ring read during core reset returned status %0d", status));
@@ -1452,11 +1492,10 @@ module lieksa_rrm_tb;
     ring_check(ADDR_POLICY + 2);
     ring_check(ADDR_ERROR_INJECT);
 
-    // short reset mid-traffic, ring access right after it
+    // short reset from a middle beat, ring access right after it
     wait_released(60, 6000);
-    @(posedge clk);
-    rst_n <= #(DRIVE_DELAY) 1'b0;
-    wait_cycles(2);
+    reset_mid_codeword();
+    wait_cycles(1);
     core_reset_traffic(0, 100, 30);
     fail_plan[0] = 2;
     rst_n <= #(DRIVE_DELAY) 1'b1;
@@ -1483,6 +1522,23 @@ module lieksa_rrm_tb;
     wait_released(40, 6000);
     wait_intake_idle();
     check_counters();
+
+    // one-edge reset pulse on a middle beat
+    core_reset_traffic(40, 40, 25);
+    wait_released(45, 6000);
+    reset_mid_codeword();
+    rst_n <= #(DRIVE_DELAY) 1'b1;
+    wait_cycles(1);
+    core_reset_traffic(0, 40, 25);
+    wait_released(40, 6000);
+    wait_intake_idle();
+    check_counters();
+
+    // Without this event the check on in_ready at the edge from which the core reset acts has not run.
+    $display("core_reset: %0d resets with in_valid high from a middle beat into the edge from which the core reset acts",
+             middle_beat_resets);
+    if (middle_beat_resets == 0)
+      fail("no core reset held in_valid high from a middle beat into the edge from which the core reset acts");
   endtask
 
   // TEST: RING RESET
