@@ -32,6 +32,12 @@ remain: thin margins (setup +4.3 ps at SS on a ``chn_die_ready`` input
 path, hold +5.3 ps at FF), SRAM timing and power that rest on the fakeram
 models' typical view and stated figures, and no scan pattern set.
 
+The RTL has changed since version 1.1, in commit ae72ed8: ``in_ready`` falls
+on the first edge that samples ``rst_n`` low, one edge earlier than in 1.0
+and 1.1, so that no beat is taken on the edge from which the core reset
+acts. That RTL is not yet signed off: its layout, run 36, stopped in the
+patch stage.
+
 Version 1.0 is commit 1673774. Its design and flow files are those of
 commit 60d5b72, on whose clean checkout the full ``make signoff`` (run 29)
 ended in SIGNOFF PASS; 1673774 adds the figures that run recorded, and a

@@ -15,6 +15,11 @@ it names another run, and the hand-off views listed at the end were written
 from that database. Release 1.0 (commit 1673774, run 29) has the same ports,
 outline, pins and budgets. What remains open is listed with its figure.
 
+The core reset behaviour below is that of the RTL from commit ae72ed8 on,
+which is not yet signed off. In releases 1.0 and 1.1,
+``in_ready`` falls one edge later, on e2, so a beat offered in the cycle
+that ends with e2 is handshaked and then lost with the reset.
+
 Outline and pins
 ----------------
 

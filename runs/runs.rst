@@ -362,6 +362,16 @@ threads, sign-off and own scripts at 14; run 35's sign-off at 14.
      - 0 router markers
      - 107,004
      - 38,217
+   * - 36 ``in_ready`` from the ``rst_n`` pin, empty build folder
+     - ae72ed8
+     - routed; the patch stage ended with an error (DRT-1231 three times)
+     - -15.4 (route's global-route estimate)
+     - -0.16
+     - -1.6
+     - 0
+     - 0 router markers after route
+     - 113,947 (route stage's count, taps included)
+     - 38,348
    * - 19 and 20 rerouting ECO on run 12
      - be7c761
      - eco detailed route, killed (memory) and stopped (every net rerouted)
@@ -389,3 +399,4 @@ decided something:
 - Spare cells, fanout limit and hold margins (runs 31 and 32)
 - Release 1.1 from an empty build folder (run 33)
 - Release 1.1 (runs 34 and 35)
+- Intake ready at the core reset (run 36)

@@ -38,8 +38,13 @@ surviving mutants (`doc/mutants.rst`). The runs that led to it are recorded
 in `runs/10-spares-fanout-hold.rst` (runs 31 and 32) and
 `runs/11-empty-build-run33.rst` (run 33).
 
-The RTL is frozen at commit 173962c. None of the runs after it called for an
-RTL change. From here on, an RTL change needs a reason from a report, a
+Releases 1.0 and 1.1 have the RTL of commit 173962c. The RTL has changed
+once since, in commit ae72ed8: `in_ready` now samples the `rst_n` pin and
+falls on the first edge that samples it low, so no beat is taken on the edge
+from which the core reset acts (record in `runs/12-intake-ready-reset.rst`,
+bench check in 4caef68). That RTL is not yet signed off. Its layout, run 36
+from an empty build folder, is recorded in the same file. The figures below
+stay those of release 1.1. An RTL change needs a reason from a report, a
 review or a failing test.
 
 ## Targets and results
