@@ -275,6 +275,24 @@ proc farthest_cell {all} {
       set worst_inst [list $region $x $y [$inst getName]]
     }
   }
+
+  # The port buffers come later in the stage and stand at their pins, so
+  # each signal pin counts as a cell on the nearest core point.
+  foreach bterm [$::block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set pins [$bterm getBPins]
+    if {![llength $pins]} continue
+    set box [[lindex $pins 0] getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$::core xMin]), [$::core xMax] - 1)}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$::core yMin]), [$::core yMax] - 1)}]
+    set region [region_of $x $y]
+    if {$region eq ""} continue
+    set distance [lindex [nearest $x $y $all] 1]
+    if {$distance > $worst} {
+      set worst $distance
+      set worst_inst [list $region $x $y "port [$bterm getName]"]
+    }
+  }
   list $worst $worst_inst
 }
 while 1 {
