@@ -495,7 +495,9 @@ the start.
   calls for, more go one at a time to the region with the most logic per
   cluster, at its densest spot that no cluster serves within 12.5 um. Any
   logic cell still farther than 25 um from a cluster's centre gets a cluster
-  at its own place. The ring node fence has one cluster.
+  at its own place. A signal pin counts as such a cell at the nearest point
+  of the core, because its port buffer is placed there later in the stage.
+  The ring node fence has one cluster.
 - The cells of a cluster are legalized once, next to their centre, and then
   held FIRM, so that no later legalization or repair moves them.
 
