@@ -110,3 +110,25 @@ next run should bring them under that before routing, so that
 the patch stage has nothing to do, as in run 34. A patch stage that destroys
 only the wires of the named nets and keeps the rest would cut each restart
 short; that has not been tried.
+
+Spare-cluster reach
+-------------------
+
+The placement of ae72ed8 also failed one of the project's floorplan rules.
+CI on a clean clone of bb59534 (8 threads, the same placement as run 36's,
+whose plan also had 48 clusters) printed::
+
+    FAIL spare_reach      farthest logic cell 36.0 um from a cluster's centre (input12199), reach 25 um
+
+``input12199`` is the port buffer of ``in_data[28]`` at the west edge, 13 um
+above the core's bottom. The spare plan is made before the place stage adds
+the port buffers, so no cell stood there when the clusters were placed; in
+run 34 a logic cell near that corner had drawn the 49th cluster. From
+f75a179 each signal pin counts as a cell at the nearest point of the core
+when the last clusters are placed. CI on a clean clone of f75a179 then
+printed ``PASS spare_reach      farthest logic cell 24.1 um from a
+cluster's centre (output13027), reach 25 um`` with 49 clusters and 1,029
+spare cells, and ended ``ci: 8 passed, 0 failed`` (1,049 s). Run 36's
+stages predate this change, so the next layout run starts from the place
+stage.
+

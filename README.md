@@ -87,9 +87,9 @@ runs `signoff` on the RTL and bench (lock, design, bench, coverage, mutants),
 the reference-model tests, the four-state check, the flow through placement
 with the floorplan and SLVT checks, `signoff run --early` on the placed
 database, and the bad-input cases of the project's own checks. It ends with a
-line `ci: N passed, N failed`. On a clean clone of commit 1f77d79, with
-`MAKEFLAGS=THREADS=4` and an empty HOME, it took 1,062 s beside run 34's
-first stages and ended `ci: 8 passed, 0 failed`.
+line `ci: N passed, N failed`. On a clean clone of commit f75a179, with
+`MAKEFLAGS=THREADS=8` and an empty HOME, it took 1,049 s and ended
+`ci: 8 passed, 0 failed`.
 
 | Target | What it does |
 | --- | --- |
