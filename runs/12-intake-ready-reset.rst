@@ -104,10 +104,21 @@ Each restart of the patch stage's detailed route takes about 20 minutes an
 iteration over the whole die and starts from more markers than the one
 before, because the nets whose wires are destroyed add up. Run 36 therefore
 has no final database and no sign-off, and the RTL of ae72ed8 is not yet
-signed off. The six nets feed write-data and write-line registers of
-banks 2 and 3, and the extraction after routing put them over 304 ps. The
-next run should bring them under that before routing, so that
-the patch stage has nothing to do, as in run 34. A patch stage that destroys
+signed off. The six nets were read on run 36's routed database. Each is
+driven by a buffer that the placement's repair put in channel A (x 119 to
+136 um), a BUFx2 or BUFx6f, and runs about 100 um east to channel B:
+
+- ``net7649`` and ``net7700`` (BUFx6f) feed ``wdata[138]`` and ``wdata[174]``
+  of all four banks' lower SRAM write registers, and ``net10573`` (BUFx2)
+  ``wr_line[0]`` of all four banks, at x 120 and 139 um and at x 218 to
+  232 um;
+- ``net9390``, ``net9380`` and ``net9376`` (BUFx2) each feed one AOI21 in
+  channel B, at x 227 to 234 um.
+
+Extraction after routing put their far pins over 304 ps. The next run
+should bring such long nets under that before routing, for example with a
+wire-length bound in the repair before routing, so that the patch stage has
+nothing to do, as in run 34. A patch stage that destroys
 only the wires of the named nets and keeps the rest would cut each restart
 short; that has not been tried.
 
