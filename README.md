@@ -43,8 +43,10 @@ once since, in commit ae72ed8: `in_ready` now samples the `rst_n` pin and
 falls on the first edge that samples it low, so no beat is taken on the edge
 from which the core reset acts (record in `runs/12-intake-ready-reset.rst`,
 bench check in 4caef68). That RTL is not yet signed off. Its layout, run 36
-from an empty build folder, is recorded in the same file. The figures below
-stay those of release 1.1. An RTL change needs a reason from a report, a
+from an empty build folder, routed with no marker but stopped in the patch
+stage, and its placement broke the spare-cell reach rule, which the spare
+plan of f75a179 mends (both in the same record). The figures below stay
+those of release 1.1. An RTL change needs a reason from a report, a
 review or a failing test.
 
 ## Targets and results
