@@ -11,10 +11,38 @@ source $::env(FLOW_DIR)/summary.tcl
 
 # GLOBAL ROUTE
 # The preroute stage left the hold delay cells legalized; the route that the
-# detailed router follows is made here, with no repair after it.
+# detailed router follows is made here.
 global_route -congestion_iterations 50 -congestion_report_file $stage_dir/congestion.rpt
 estimate_parasitics -global_routing
+stage_summary $stage_dir/global_route_before_repair.rpt
+set_max_transition 224 [current_design]
+report_check_types -max_slew -violators -scene slow > $stage_dir/slew_before_repair.rpt
+set_max_transition 320 [current_design]
+
+# SLEW ON THIS ROUTE
+# This route is not the one that the preroute stage repaired on, and it can
+# take a net round a macro on M2 and M3. On run 36 the router took nets from
+# channel-A placement buffers to bank 2 and 3 registers in channel B (100 um
+# apart in x) 40 um north and back; the patch stage found six nets over
+# 304 ps extracted (up to 382 ps at SS), split them, and its detailed route
+# stopped on DRT-1231. This route, made again on run 36's routed database,
+# put those pins at 252 to 345 ps at SS and 93 pins over the 224 ps target
+# of the repair.
+# So slew and capacitance are repaired here with the margin of the groute
+# stage, outside the router's incremental mode as there, and only the nets
+# that change are routed again. The slew reports use the 224 ps target for a
+# count; 320 ps, set back after each, is the library's own limit.
+repair_design -slew_margin 30 -cap_margin 10
+global_route -start_incremental
+detailed_placement
+check_placement
+global_route -end_incremental -congestion_report_file $stage_dir/congestion_repair.rpt
+estimate_parasitics -global_routing
 stage_summary $stage_dir/global_route.rpt
+set_max_transition 224 [current_design]
+report_check_types -max_slew -violators -scene slow > $stage_dir/slew_repaired.rpt
+set_max_transition 320 [current_design]
+puts "pins over 224 ps at SS on the global route: [regexp -all -line {VIOLATED} [exec cat $stage_dir/slew_before_repair.rpt]] before the repair, [regexp -all -line {VIOLATED} [exec cat $stage_dir/slew_repaired.rpt]] after"
 report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 -digits 1 > $stage_dir/global_route_paths.rpt
 report_checks -path_delay min -scenes fast -group_path_count 10 -endpoint_path_count 1 -digits 1 >> $stage_dir/global_route_paths.rpt
 puts [exec cat $stage_dir/global_route.rpt]
