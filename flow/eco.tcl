@@ -54,11 +54,21 @@ proc setup_wns {} {
   return [expr {1e12 * [sta::worst_slack_scene [sta::find_scene slow] max]}]
 }
 
+# TARGETS
+# Sign-off times the routed design with its own extraction and its own
+# reading of the constraints, and on run 37 it read 0.3 to 0.4 ps less than
+# this stage on the same endpoints: setup +0.76 ps at SS where this stage
+# read +1.1 ps (chn_die_ready[5]), hold +4.9 ps at FF on the in_tag pin
+# registers, which this stage had taken to 5 ps. So this stage aims 1 ps
+# past each: setup +1 ps at SS, hold 6 ps against the goal of 5 ps.
+set setup_target 1.0
+set hold_target 6.0
+
 # SETUP
 # Paths at SS move to faster cells only. Each failing endpoint's worst path
 # is taken from the endpoint back (the path lists its pins in that order),
 # and each data cell on it takes the next faster flavour while that makes
-# the endpoint's slack better, until it meets. repair_timing -sequence
+# the endpoint's slack better, until it reaches the target. repair_timing -sequence
 # vt_swap would do the same, but on this routed database its first swap
 # crashed in the global router's callback (run 31).
 proc endpoint_slack {pin} {
@@ -67,7 +77,7 @@ proc endpoint_slack {pin} {
 # Path ends last only until the next search, so every path's cells are read
 # out before the first swap.
 set failing {}
-foreach end [find_timing_paths -path_delay max -scenes slow -slack_max 0 -group_path_count 10000 -endpoint_path_count 1] {
+foreach end [find_timing_paths -path_delay max -scenes slow -slack_max $setup_target -group_path_count 10000 -endpoint_path_count 1] {
   set cells {}
   foreach point [[$end path] pins] {
     set iterm [sta::sta_to_db_pin $point]
@@ -83,7 +93,7 @@ foreach entry $failing {
   lassign $entry pin cells
   set slack [endpoint_slack $pin]
   foreach inst $cells {
-    if {$slack >= 0} break
+    if {$slack >= $setup_target} break
     if {[[$inst getMaster] isBlock]} continue
     if {[vt_step $inst -1 [format "setup %.1f ps at %s" $slack [get_full_name $pin]]]} {
       set new_slack [endpoint_slack $pin]
@@ -151,12 +161,12 @@ dict for {inst name} $slow_drivers {
 
 # HOLD
 # The hold repair before routing leaves margins for the extraction, and the
-# steps below only take the last endpoints to the specification's goal of
-# 5 ps at every corner. An endpoint short of it takes slower cells on the
-# last stages before it, up to three cells back, while setup at SS stays no
-# worse than it was before this step.
-set hold_target 5.0
-set floor [expr {min(0.0, [setup_wns])}]
+# steps below only take the last endpoints to the target, the
+# specification's goal of 5 ps plus 1 ps, at every corner. An endpoint short
+# of it takes slower cells on the last stages before it, up to three cells
+# back, while setup at SS stays at the setup target or, where it was below,
+# no worse than it was before this step.
+set floor [expr {min($setup_target, [setup_wns])}]
 set ends {}
 foreach scene $scenes {
   foreach end [find_timing_paths -path_delay min -scenes $scene -slack_max $hold_target -group_path_count 100000 -endpoint_path_count 1] {
