@@ -47,8 +47,12 @@ def section(text, title, path):
 
 
 def list_table(body, path, title):
+    # The section's first list-table: it ends at the first unindented line
+    # after its rows, so a later table of the section is not read into it.
     rows = []
     for line in body.splitlines():
+        if rows and line.strip() and not line.startswith(" "):
+            break
         if line.startswith("   * - "):
             rows.append([line[7:].strip()])
         elif line.startswith("     - ") and rows:
