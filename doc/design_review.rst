@@ -30,8 +30,8 @@ was relaxed.
        ready bit has fallen and risen. The pick path is about 800 ps at RVT
        and gets LVT or SLVT cells. ``RETRY_DEPTH`` is at most 32.
      - Bench checker for a second issue, in every run. Sign-off timing of
-       the routed design at SS (release 1.1, run 34: setup +4.3 ps over all
-       paths; release 1.0, run 29: +18.9 ps).
+       the routed design at SS (release 1.2, run 39: setup +2.1 ps over all
+       paths; release 1.1, run 34: +4.3 ps; release 1.0, run 29: +18.9 ps).
    * - R2
      - ``rel_tready`` is registered at its pin. Beat n is on the pins and
        tready falls in cycle t. The block still sees the high value of cycle
@@ -76,7 +76,8 @@ was relaxed.
      - IR runs on the ``workload`` activity, both rails, before and after
        each grid change (IR change table; run 18: VDD 2.10%, VSS 1.99%; run 25:
        VDD 2.70%, VSS 2.47% at the slot tables; run 29: VDD 2.02%, VSS
-       2.25%; run 34: VDD 2.02%, VSS 2.07%, met).
+       2.25%; run 34: VDD 2.02%, VSS 2.07%; run 39: VDD 2.02%, VSS 2.07%,
+       met).
    * - R6
      - The core raises acknowledge with read data, and ``rst_n`` asserts a
        few cycles later and clears both while the ring side, two synchronizer
@@ -121,7 +122,8 @@ was relaxed.
      - Utilization is measured on the routed design. The core is sized from
        the predicted routed area and checked again at placement.
      - Project utilization script on the placed and routed designs (run 29:
-       47.9% placed, 52.2% routed; run 34: 48.0% placed, 53.0% routed).
+       47.9% placed, 52.2% routed; run 34: 48.0% placed, 53.0% routed;
+       run 39: 47.9% placed, 52.9% routed).
    * - R11
      - The 3.75 um gap between banks 1 and 2 holds no row after the 2 um
        halos. The clock and reset port buffers cannot sit at their pins, which
@@ -130,7 +132,8 @@ was relaxed.
      - Banks 1 and 2 abut. ``clk`` and ``rst_n`` enter at the south mouth of
        channel A or B.
      - Project floorplan check (pin sides, keep-outs). Clock slew and skew on
-       the routed design (run 29: clock slew 42.0 ps at TT; run 34: 48.4 ps, met).
+       the routed design (run 29: clock slew 42.0 ps at TT; run 34: 48.4 ps;
+       run 39: 48.4 ps, met).
    * - R12
      - The ring lookup in I1 goes from the west region to a ring in the east
        and back, about 560 um, about 1.0 ns at RVT.

@@ -19,24 +19,28 @@ floorplan and clocking behind it.
 Release
 -------
 
-Version 1.1 is commit 3792f97, the signed-off release. Its design and flow
-files are those of commit 1f77d79; the full ``make signoff`` of run 34, from
-an empty build folder, ended in SIGNOFF PASS, 3792f97 adds the figures that
-run recorded, and ``signoff run --release`` on 3792f97 (run 35) passed the
-release bars. It keeps version 1.0's RTL and adds spare cells for metal-only
-changes, a fanout limit in both modes, hold margins before routing with a
-5 ps hold goal that sign-off judges, routing keep-outs along the macro
-faces, and the reasons for the surviving mutants. No target is open, and the
-sign-off pending list is empty. The integration notes give the limits that
-remain: thin margins (setup +4.3 ps at SS on a ``chn_die_ready`` input
-path, hold +5.3 ps at FF), SRAM timing and power that rest on the fakeram
-models' typical view and stated figures, and no scan pattern set.
+Version 1.2 is commit 24187a5, the signed-off release. Its design and flow
+files are those of commit 20fc8c8; the full ``make signoff`` of run 39, on
+the layout of runs 37 and 38, ended in SIGNOFF PASS, 24187a5 adds the figures
+that run recorded, and ``signoff run --release`` on 24187a5 (run 40)
+passed the release bars.
+Against version 1.1 it changes the RTL once: ``in_ready`` falls on the
+first edge that samples ``rst_n`` low, one edge earlier than in 1.0 and
+1.1, so that no beat is taken on the edge from which the core reset acts.
+The flow repairs slew on the route stage's own global route and aims the
+eco stage 1 ps past sign-off's setup and hold figures. No target is open,
+and the sign-off pending list is empty. The integration notes give the
+limits that remain: thin margins (setup +2.1 ps at SS on a scheduler path,
+hold +6.7 ps at FF on an ``in_tag`` pin register), SRAM timing and power
+that rest on the fakeram models' typical view and stated figures, and no
+scan pattern set.
 
-The RTL has changed since version 1.1, in commit ae72ed8: ``in_ready`` falls
-on the first edge that samples ``rst_n`` low, one edge earlier than in 1.0
-and 1.1, so that no beat is taken on the edge from which the core reset
-acts. That RTL is not yet signed off: its layout, run 36, stopped in the
-patch stage.
+Version 1.1 is commit 3792f97. Its design and flow files are those of
+commit 1f77d79 (run 34, and run 35 for the release bars). It keeps version
+1.0's RTL and adds spare cells for metal-only changes, a fanout limit in
+both modes, hold margins before routing with a 5 ps hold goal that
+sign-off judges, routing keep-outs along the macro faces, and the reasons
+for the surviving mutants.
 
 Version 1.0 is commit 1673774. Its design and flow files are those of
 commit 60d5b72, on whose clean checkout the full ``make signoff`` (run 29)

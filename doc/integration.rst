@@ -8,17 +8,16 @@ on its north edge. The register ring, the clocks, the resets and scan enter on
 the south edge. The ports and registers are fixed in the Lieksa-RRM interface
 specification.
 
-Release 1.1 of the block is commit 3792f97, signed off with SIGNOFF PASS.
-Every figure below comes from the routed design of run 34 (the flow of
-commit 1f77d79, whose design and flow files are those of the release) unless
-it names another run, and the hand-off views listed at the end were written
-from that database. Release 1.0 (commit 1673774, run 29) has the same ports,
-outline, pins and budgets. What remains open is listed with its figure.
-
-The core reset behaviour below is that of the RTL from commit ae72ed8 on,
-which is not yet signed off. In releases 1.0 and 1.1,
-``in_ready`` falls one edge later, on e2, so a beat offered in the cycle
-that ends with e2 is handshaked and then lost with the reset.
+Release 1.2 of the block is commit 24187a5, signed off with SIGNOFF PASS.
+Every figure below comes from the routed design of runs 37 and 38 (the flow
+of commit 61bd823, whose design and flow files are those of the release)
+and its sign-off, run 39, unless it names another run, and the hand-off
+views listed at the end were written from that database. Releases 1.0
+(commit 1673774) and 1.1 (commit 3792f97) have the same ports, outline,
+pins and budgets; in them ``in_ready`` falls one edge later at a core
+reset, on e2, so a beat offered in the cycle that ends with e2 is
+handshaked and then lost with the reset. What remains open is listed with
+its figure.
 
 Outline and pins
 ----------------
@@ -150,14 +149,14 @@ no room for repeater flops, so the chip route must fit in 650 ps without them.
 The mean clock arrival at the block's registers, which the budgets count from,
 is written beside each corner's timing view (``lieksa_rrm_CORNER.latency``),
 measured like the views with a sharp clock edge at the pin. For the routed
-design of run 34 it is:
+design of run 38 it is:
 
 ==========  ============  ==============
 Corner      ``clk``       ``ring_clk``
 ==========  ============  ==============
-slow        450.0 ps      60.2 ps
-typical     340.8 ps      46.2 ps
-fast        278.0 ps      38.2 ps
+slow        442.1 ps       60.1 ps
+typical     334.9 ps       46.1 ps
+fast        273.2 ps       38.1 ps
 ==========  ============  ==============
 
 The chip's clock tree must clock the registers on the other side of each
@@ -191,7 +190,7 @@ Chains   Clock         Flops a chain
   next edge.
 - Capture runs with ``scan_en`` low. No pattern set or fault coverage figure
   exists for the block, and the chip's pattern generation supplies them. A
-  shift through every chain has been simulated on the final netlist (run 34).
+  shift through every chain has been simulated on the final netlist (run 39).
 
 Spare cells and metal-only changes
 ----------------------------------
@@ -353,24 +352,25 @@ each run's voltage files.
 Sign-off state and open items
 -----------------------------
 
-The full sign-off run of the routed design of run 34 ended in SIGNOFF PASS,
+The full sign-off run of the routed design, run 39, ended in SIGNOFF PASS,
 and the pending list is empty. The static drop at the workload's power is
 2.02% on VDD, at the power pins of the north strip's slot-table SRAM
 ``u_slots.u_sram_high``, and 2.07% on VSS, at the power pins of the other
 slot-table SRAM ``u_slots.u_sram_low``. The check solves a linear network
-with fixed currents, so at 1.25 times that power the drop scales to 2.53%
+with fixed currents, so at 1.25 times that power the drop scales to 2.52%
 and 2.59%, against 3%; that figure was computed, not run. The SRAM points
 are set by the M5 to M6 vias over the small SRAMs, two M6 rows of each net.
-The next VSS point, at 1.82%, lies among the clock buffers in channel A,
-level with the gap between the stacked bank SRAMs (y = 86.4 um).
+Away from those two SRAMs the worst VSS point, at 1.46%, lies among the
+SRAM clock buffer and delay cells in channel A, level with the gap between
+the stacked bank SRAMs (y = 85.9 um).
 
-The timing margins are small. At SS the worst setup slack is +4.3 ps, on
-the ``chn_die_ready[14]`` input path to its pin register. At FF the worst
-hold slack is +5.3 ps, from ``u_holding.stage_a_data[120]`` to the scan
-input of ``u_holding.read_pipe[17]``; the ``chn_die_ready`` pin registers
-reached the 5 ps hold goal through slower flavours chosen after routing.
-Flat timing at the top can read hold a few ps worse than the block alone,
-so the chip should time the ``chn_die_ready`` and ``in_data`` ports flat.
+The timing margins are small. At SS the worst setup slack is +2.1 ps, from
+``u_scheduler.hold[26]`` to ``u_scheduler.valid[17]``, and the worst port
+path, ``chn_die_ready[5]`` to its pin register, has +4.3 ps. At FF the
+worst hold slack is +6.7 ps, from ``in_tag[15]`` to its pin register; the ``in_tag`` pin registers reached the 5 ps hold goal
+through slower flavours chosen after routing. Flat timing at the top can
+read hold a few ps worse than the block alone, so the chip should time the
+``chn_die_ready``, ``in_tag`` and ``in_data`` ports flat.
 
 These points also limit what the views can be used for:
 
@@ -426,18 +426,19 @@ Each Liberty view must read into OpenSTA and meet the specification's port
 budgets at its corner, counted from that corner's mean clock arrival. The
 netlist must read into OpenSTA with the slow SPEF, leaving no connected
 driver without parasitics, and with both modes' SDC, leaving no name
-unresolved. On the views of run 34 it passes, and the flat timing reads
-+4.9 ps of setup and +7.3 ps of hold at the slow corner; sign-off reads
-+4.3 ps of setup on the same ``chn_die_ready[14]`` path, because the views'
-constraints leave out the port's driving cell. The Liberty views meet every
-budget at every corner. The worst setup is +76.4 ps at ``chn_die_ready[14]``
-(slow), and the worst hold +40.7 ps at ``chn_die_ready[45]`` (fast). The
-manifest of the hand-off of run 34 is kept as an example in
-``doc/handoff_manifest_run34.txt``, as ``scripts/manifest.py`` wrote it
-(run 29's, of release 1.0, in ``doc/handoff_manifest_run29.txt``). Its
-``views_commit`` line says that the checkout held an uncommitted sign-off
-record when the views were written, the figures that commit 3792f97 then
-added.
+unresolved. On the views of run 39 (from run 38's database) it passes, and the
+flat timing reads +1.1 ps of setup and +19.4 ps of hold at the slow corner,
+where sign-off reads +2.1 ps of setup over all paths and +4.3 ps on the
+``chn_die_ready[5]`` path; the difference between the two readings was not
+traced. The Liberty views meet every budget at every corner. The worst
+setup is +72.1 ps at ``chn_die_ready[5]`` (slow), and the worst hold
++41.7 ps at ``in_tag[15]`` (fast). The manifest of the hand-off of run 39
+is kept as an example in ``doc/handoff_manifest_run39.txt``, as
+``scripts/manifest.py`` wrote it (those of releases 1.1 and 1.0, runs 34
+and 29, in ``doc/handoff_manifest_run34.txt`` and
+``doc/handoff_manifest_run29.txt``). Its ``views_commit`` line says that
+the checkout held an uncommitted sign-off record when the views were
+written, the figures that commit 24187a5 then added.
 
 ``make check-views-cases`` spoils one view at a time (``tests/cases/views_*``)
 and expects that check to fail.

@@ -401,7 +401,7 @@ Clocking
   by up to 60 ps, and the stock repair does not finish on routed parasitics.
   The global-route stage therefore gives every endpoint still short of its
   margin a chain of HB4xp67 delay cells, no longer than the endpoint's setup
-  slack allows, and the route stage tops the margins up once more after its
+  slack allows, and the preroute stage tops the margins up once more after its
   last setup repair, before detailed routing.
 - The hold goal is 5 ps at every corner, on top of the 8 ps hold uncertainty,
   so that flat timing at the top, which reads hold a few ps worse than the
@@ -410,6 +410,16 @@ Clocking
   30 ps for input port registers and SRAM input pins, whose
   hold fell by up to 25 and 31 ps, and 14 ps elsewhere, where 95% of
   endpoints moved by less than 6 ps.
+- Slew and capacitance are repaired with a 30% slew margin on each global
+  route the design is timed on: in the groute and preroute stages, and in
+  the route stage on the global route that the detailed router follows,
+  which can take a net round a macro on M2 and M3 where the earlier routes
+  did not (record of runs 36 to 39).
+- The eco stage on the routed database takes the last endpoints 1 ps past
+  what sign-off judges, setup to +1 ps at SS and hold to 6 ps, because
+  sign-off's worst setup and hold, from its own extraction and reading of
+  the constraints, came out 0.34 and 0.4 ps below the stage's worst
+  (record of runs 36 to 39).
 - ``ring_clk`` at 100 MHz is asynchronous to ``clk``. It clocks only the ring
   node and has a small tree of its own. The builder makes no sink clusters
   for it, so the registers of each wide leaf are grouped within 20 um and

@@ -1,5 +1,5 @@
-Intake ready at the core reset (run 36)
-=======================================
+Intake ready at the core reset (runs 36 to 39)
+==============================================
 
 The interface specification lets a core reset lose only a transfer on the
 first edge that samples ``rst_n`` low (e1). Up to release 1.1, ``in_ready``
@@ -103,7 +103,7 @@ an empty build folder, ``make final THREADS=8``, started at 04:31 UTC on
 Each restart of the patch stage's detailed route takes about 20 minutes an
 iteration over the whole die and starts from more markers than the one
 before, because the nets whose wires are destroyed add up. Run 36 therefore
-has no final database and no sign-off, and the RTL of ae72ed8 is not yet
+has no final database and no sign-off, and it left the RTL of ae72ed8 not
 signed off. The six nets were read on run 36's routed database. Each is
 driven by a buffer that the placement's repair put in channel A (x 119 to
 136 um), a BUFx2 or BUFx6f, and runs about 100 um east to channel B:
@@ -143,3 +143,91 @@ spare cells, and ended ``ci: 8 passed, 0 failed`` (1,049 s). Run 36's
 stages predate this change, so the next layout run starts from the place
 stage.
 
+
+Run 37: slew repair on the route stage's own global route
+---------------------------------------------------------
+
+The route stage makes a new global route after the preroute stage's hold
+top-up, and the preroute stage's slew repair ran on another one. A global
+route made again on run 36's routed database (same settings as the route
+stage) gave the far pins of the patch stage's nets 252 to 345 ps at SS,
+and 93 pins over the repair's 224 ps target (320 ps less 30%). A
+wire-length bound was not taken: 2,575 signal nets of run 36 reach more
+than 70 um from their driver, and all but six stayed under the limit. From
+6daf5b9 the route stage runs ``repair_design`` with the groute stage's
+margins on its own global route, outside the router's incremental mode,
+and reports the pins over 224 ps at SS before and after.
+
+Run 37 is ``make final THREADS=8`` in a clean clone, on
+the build folder of run 36. Every stage of that folder up to the preroute
+stage had been built again from synthesis on a31cf5d (whose files for those
+stages are those of 6daf5b9); run 36's route and patch folders were moved
+out before the run, so the route stage and all after it ran on 6daf5b9.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Run 37
+   * - synth
+     - 79,096 cells, 80 s
+   * - place, scan, cts
+     - 313 s (49 spare clusters), 67 s, 252 s; setup at SS +0.8 ps, hold at
+       FF +8.9 ps after the tree (placement estimate)
+   * - groute
+     - no overflow; setup at SS -59.5 ps, hold at FF -15.1 ps before
+       repair; hold rounds 0 and 1: 3,440 and 235 endpoints delayed; 615 s
+   * - preroute
+     - setup at SS +1.4 ps after repair; hold top-up of 170 endpoints
+       (3,935 delay cells); 231 s
+   * - route
+     - its global route: 73 pins over 224 ps at SS before the repair, 0
+       after (12 buffers on 7 nets); setup at SS -16.1 ps before, -29.4 ps
+       after (``wire30967``, a BUFx16f on the bank 2 and 3 ``wdata[37]``
+       net, on the two worst paths), hold at FF +3.6 ps; detailed route
+       0 markers after 5 iterations (32,727, 5,483, 4,063, 149, 0; 1 h
+       4 min, peak 41.3 GB); wire 906,950 um, 1,078,361 vias; 4,299 s
+   * - patch
+     - nothing to do: 0 nets with loads over 304 ps, 0 router markers;
+       181 s
+   * - eco
+     - before: setup at SS -2.9 ps, hold at FF +3.1 ps; 1 setup swap and
+       4 hold swaps; after: setup +1.1 ps, hold +5.3 ps; 228 s
+   * - final
+     - 124 s
+
+``make signoff THREADS=14 SIGNOFF_FLAGS=--record`` on the same clone then
+ended::
+
+    SIGNOFF FAIL lieksa_rrm (not signed off): 27 passed; failed: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+with ``fail hold_slack_ns: 0.0049 (at least 0.005)``: sign-off read hold
++4.9 ps at FF on the ``in_tag[13]`` and ``in_tag[7]`` pin registers, where
+the eco stage read every endpoint at +5.3 ps or more, and a worst setup of
++0.76 ps at SS against the eco stage's worst of +1.1 ps (the sign-off
+reports of run 37 were overwritten by run 38, so its setup endpoint is not
+on record). Every other check passed. On run 39 the difference goes both
+ways: ``chn_die_ready[5]``, +1.1 ps in the eco stage, reads +4.3 ps in
+sign-off, whose worst setup is +2.1 ps on another path.
+
+Run 38: eco targets past sign-off's reading
+-------------------------------------------
+
+From 61bd823 the eco stage aims setup at +1 ps at SS and hold at 6 ps, 1 ps
+past what sign-off judges, and its hold steps keep setup at SS at +1 ps or
+no worse than it was. Run 38 pulled 61bd823 into the same clone; ``make
+final`` reran only the eco and final stages (245 s and 131 s): 1 setup
+swap, 8 hold swaps (the AND2 gates before the ``in_tag`` pin registers, to
+RVT), one capture-clock step kept (``clkbuf_leaf_46_clk_regs`` to SLVT);
+setup at SS +1.1 ps, hold at FF +6.2 ps. ``make signoff THREADS=14
+SIGNOFF_FLAGS=--record`` ended ``SIGNOFF PASS lieksa_rrm: 28 passed``
+(setup +2.06 ps, hold +6.74 ps) and the project's own scripts ``signoff:
+11 passed, 1 failed``: ``make check-views`` could not parse the new table
+of the last edge each control output can be high, which the interface
+specification's Clocks and resets section gained in 96cb35a. 20fc8c8 reads
+only the first table of a section; on run 38's hand-off the check then
+passed.
+
+Run 39 is ``make signoff THREADS=14 SIGNOFF_FLAGS=--record`` on the same
+clone at 20fc8c8, on run 38's database (no stage rebuilt): the release
+1.2 sign-off, recorded in ``runs/release-1.2.rst``.

@@ -95,6 +95,16 @@ the worst drop of each rail and where it lies, setup and hold WNS of mode
      - +4.3 / +162.8 ps
      - +7.3 / +5.3 ps
      - ``runs/ir/07-run34/``
+   * - 8
+     - the grid of row 5 under release 1.2's design (the ``in_ready``
+       change, a new placement, clock tree and route)
+     - 61bd823
+     - run 38 routed, full sign-off (run 39)
+     - 2.02% at ``u_slots.u_sram_high.u_macro``
+     - 2.07% at ``u_slots.u_sram_low.u_macro``
+     - +2.1 / +161.4 ps
+     - +19.4 / +6.7 ps
+     - ``runs/ir/08-run39/``
 
 Row 1: run 12
 -------------
@@ -423,3 +433,23 @@ and the cause of the drop at that buffer was not analysed further. At 1.25
 times the workload's power the linear solve scales the two rails to 2.53%
 and 2.59%, against the specification's 3%; that figure was computed, not
 run.
+
+Row 8: run 39
+-------------
+
+Row 5's grid under release 1.2's design. The power-grid script is that of
+row 5; ae72ed8 changed only the comment above its M6 stripe, which now
+gives the offset in use (2.561 um). Sign-off of run 39:
+
+.. code-block:: text
+
+   drop/VDD 2.0169 % (at most 2.4), 14.1 mV at u_slots.u_sram_high.u_macro (155.761, 175.2)
+   drop/VSS 2.0677 % (at most 2.4), 14.5 mV at u_slots.u_sram_low.u_macro (170.391, 174.816)
+
+Both rails are within 0.01 point of row 7. Away from the two slot-table
+SRAMs the worst VSS point is 1.46%, at ``hold_delay_1374`` and
+``sram_clock_buffer_3`` at (142.1, 85.9) um in channel A, level with the
+gap between the stacked bank SRAMs (``make ir-maps``); on run 34 it was
+1.82% at a clock buffer at the same place. At 1.25 times the workload's
+power the linear solve scales the two rails to 2.52% and 2.59%, against the
+specification's 3%; that figure was computed, not run.

@@ -16,7 +16,8 @@ ECO stage on run 12's routed database; their figures are from before the
 edits.
 Every stage of run 29 came from 8 threads; its sign-off run and own scripts
 ran at 14, and run 30's sign-off at 6. Run 34 likewise: stages at 8
-threads, sign-off and own scripts at 14; run 35's sign-off at 14.
+threads, sign-off and own scripts at 14; run 35's sign-off at 14. Runs 37
+to 39 likewise; run 40's sign-off at 14.
 
 .. list-table::
    :header-rows: 1
@@ -372,6 +373,46 @@ threads, sign-off and own scripts at 14; run 35's sign-off at 14.
      - 0 router markers after route
      - 113,947 (route stage's count, taps included)
      - 38,348
+   * - 37 slew repair on the route stage's global route (build folder of run 36, stages up to preroute rebuilt on a31cf5d)
+     - 6daf5b9
+     - final database; ``make signoff --record``: SIGNOFF FAIL (goals: hold 4.9 ps at FF)
+     - +0.76
+     - 0
+     - +4.9
+     - 0
+     - 0 router markers
+     - 105,993 (sign-off's count, without fillers)
+     - 38,146
+   * - 38 eco stage aimed 1 ps past sign-off, on run 37's route
+     - 61bd823
+     - eco and final again; ``make signoff --record``: SIGNOFF PASS, own scripts 11 of 12 (check-views could not parse the interface)
+     - +2.1
+     - 0
+     - +6.7
+     - 0
+     - 0 router markers
+     - 105,993
+     - 38,146
+   * - 39 release 1.2 sign-off on run 38's database
+     - 20fc8c8
+     - sign-off timing and own scripts (``make signoff --record``)
+     - +2.1
+     - 0
+     - +6.7
+     - 0
+     - 0 router markers
+     - 105,993
+     - 38,146
+   * - 40 ``signoff run --release`` on run 38's database
+     - 24187a5
+     - sign-off only, release bars
+     - +2.1
+     - 0
+     - +6.7
+     - 0
+     - 0 router markers
+     - 105,993
+     - 38,146
    * - 19 and 20 rerouting ECO on run 12
      - be7c761
      - eco detailed route, killed (memory) and stopped (every net rerouted)
@@ -399,4 +440,5 @@ decided something:
 - Spare cells, fanout limit and hold margins (runs 31 and 32)
 - Release 1.1 from an empty build folder (run 33)
 - Release 1.1 (runs 34 and 35)
-- Intake ready at the core reset (run 36)
+- Intake ready at the core reset, release 1.2's layout (runs 36 to 39)
+- Release 1.2 (runs 39 and 40)
