@@ -56,10 +56,10 @@ proc setup_wns {} {
 
 # TARGETS
 # Sign-off times the routed design with its own extraction and its own
-# reading of the constraints, and on run 37 it read 0.3 to 0.4 ps less than
-# this stage on the same endpoints: setup +0.76 ps at SS where this stage
-# read +1.1 ps (chn_die_ready[5]), hold +4.9 ps at FF on the in_tag pin
-# registers, which this stage had taken to 5 ps. So this stage aims 1 ps
+# reading of the constraints. On run 37 its worst setup at SS was +0.76 ps,
+# where this stage's worst over all endpoints was +1.1 ps, and its worst
+# hold at FF +4.9 ps on the in_tag[13] and in_tag[7] pin registers, where
+# this stage read every endpoint at +5.3 ps or more. So this stage aims 1 ps
 # past each: setup +1 ps at SS, hold 6 ps against the goal of 5 ps.
 set setup_target 1.0
 set hold_target 6.0
