@@ -189,12 +189,12 @@ Ports
      - ``chn_issue_tag``
      - out
      - 16
-     - Command tag from the codeword's arrival.
+     - ``in_tag`` of the latest accepted arrival.
    * - north
      - ``chn_issue_offset``
      - out
      - 8
-     - Offset from the codeword's arrival.
+     - ``in_offset`` of the latest accepted arrival.
    * - north
      - ``chn_issue_vref``
      - out
@@ -302,6 +302,14 @@ in age order, the order of entry. A full queue never stops
 intake: the codeword waits in its ring entry until an entry frees, so the
 queue cannot deadlock against rereads that the decoder cluster is holding.
 
+Codewords enter the queue one at a time, through a sequence of six cycles that
+reads the codeword's tag and offset from the slot table. At most one codeword
+enters every six cycles, and each cycle in which that read waits for an intake
+write or a release read of the slot table adds one. A first read that fails,
+with its first beat taken on edge T, is on the north pins in the cycle that
+ends with edge T+13 when the queue is empty, no other codeword is in retry
+wait, the read does not wait, and its die is ready and not held off.
+
 Each cycle the block picks the oldest queue entry whose die has
 ``chn_die_ready`` high and is not held off, frees the entry, and drives one
 issue on the north port with the policy table's ``vref`` and ``mode`` for the
@@ -326,9 +334,14 @@ The sequencer returns the reread, as a normal codeword with the same
 ``in_seq``, through the decoder cluster to the intake port.
 
 Purge. A queue entry whose codeword has timed out is removed, and never
-issued. An issue already granted when the timeout happens still reaches the
-pins, so that the hold-off of its die ends normally; its reread is then
-dropped on return.
+issued. Let X be the edge on which the head times out (Hole timer). The
+head's issue is granted one cycle after its die's ready bit is seen, and it
+still reaches the pins if the grant falls in the cycle that ends with edge X
+or earlier. For a head that waits only for its die, the issue therefore
+reaches the pins when ``chn_die_ready`` is high in the cycle that ends with
+edge X-1, and never when it first rises in the cycle that ends with X or
+later. An issue that still goes out ends the hold-off of its die normally,
+and its reread is dropped on return.
 
 Release
 -------
@@ -345,10 +358,10 @@ an arriving head starts once its first beat is written, and never overtakes
 the intake. A dead codeword leaves as 16 beats of zero data.
 
 Throughput. With every codeword passing, ``in_valid`` and ``rel_tready`` held
-high, at least 990 beats per 1000 cycles are accepted on intake and at least
-990 leave on the release port. A release read that meets a write on its bank
-slips one cycle, which costs at most one beat per change of phase between the
-two streams.
+high, at least 990 beats are accepted on intake and at least 990 leave on the
+release port in every 1,000 consecutive cycles after the first beat has left.
+A release read that meets a write on its bank slips one cycle, which costs at
+most one beat per change of phase between the two streams.
 
 .. list-table:: ``rel_tuser`` fields
    :header-rows: 1
@@ -407,7 +420,12 @@ Hole timer. The timer counts cycles while the head entry is in retry wait or
 retry out, or is empty while at least one younger entry of the window is
 occupied. It clears when the head advances or the condition ends. When it
 reaches the hole timeout, the head becomes dead with ``timeout`` set. A reread
-that returns after that is outside the window and is dropped.
+that returns after that is outside the window and is dropped. With
+``rel_tready`` high and every older codeword gone, the first zero beat is
+taken 13 cycles after the edge on which the head times out when the codeword
+never arrived. It is taken 14 cycles after that edge when the codeword had
+arrived, because its tag and offset are then read from the slot table, and
+one cycle later for each cycle in which that read waits for an intake write.
 
 Release latency. With a codeword at the head, every older codeword gone and
 ``rel_tready`` high, its first beat leaves no more than 8 cycles after its
@@ -618,7 +636,11 @@ while the core is in reset (``rst_n``). A ring reset leaves them as they are.
      - Beats with a misplaced or missing ``in_last``.
 
 Counters count one event per cycle at most, saturate at 0xFFFFFFFF, and are
-cleared only by a core reset. No read has a side effect.
+cleared only by a core reset. No read has a side effect. ARRIVALS, FAILS and
+DROPS count on the edge after an arrival's decision edge (Intake),
+PROTOCOL_ERRORS on the second edge after the beat, ISSUES on the edge on
+which the sequencer captures the issue, and RELEASES, UNCORRECTABLE,
+TIMEOUTS and CRC_ERRORS on the edge on which the head advances (Credits).
 
 Every other address (0x05 to 0x0F and 0x29 to 0xFF) is unmapped. A read of an
 unmapped address returns 0 with status 2. A write to an unmapped address or to
@@ -691,6 +713,10 @@ Where requests meet
    * - ring entry
      - arrival and hole timeout for the head in one cycle
      - the timeout wins; the arrival is dropped
+   * - ring entry
+     - arrival and retry issue of one entry in retry wait
+     - the order is free. The arrival, which can only be a copy because the
+       reread has not been issued, is dropped or accepted as the reread.
    * - ring entry
      - release of the head and a new arrival for the same slot
      - the arrival is outside the window until the head has advanced
