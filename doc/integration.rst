@@ -8,13 +8,14 @@ on its north edge. The register ring, the clocks, the resets and scan enter on
 the south edge. The ports and registers are fixed in the Lieksa-RRM interface
 specification.
 
-Release 1.2 of the block is commit 24187a5, signed off with SIGNOFF PASS.
-Every figure below comes from the routed design of runs 37 and 38 (the flow
-of commit 61bd823, whose design and flow files are those of the release)
-and its sign-off, run 39, unless it names another run, and the hand-off
-views listed at the end were written from that database. Releases 1.0
-(commit 1673774) and 1.1 (commit 3792f97) have the same ports, outline,
-pins and budgets; in them ``in_ready`` falls one edge later at a core
+Release 1.3 of the block is commit 52a6d59, signed off with SIGNOFF PASS.
+Every figure below comes from the routed design of run 41 (made from an
+empty build folder with the stage files of the release) and its sign-off,
+run 42, unless it names another run, and the hand-off views listed at the
+end were written from that database. It is the same database, byte for
+byte, as release 1.2's (commit 24187a5, runs 38 and 39), so every figure
+of the two releases is the same. Releases 1.0 (commit 1673774) and 1.1
+(commit 3792f97) have the same ports, outline, pins and budgets; in them ``in_ready`` falls one edge later at a core
 reset, on e2, so a beat offered in the cycle that ends with e2 is
 handshaked and then lost with the reset. What remains open is listed with
 its figure.
@@ -149,7 +150,7 @@ no room for repeater flops, so the chip route must fit in 650 ps without them.
 The mean clock arrival at the block's registers, which the budgets count from,
 is written beside each corner's timing view (``lieksa_rrm_CORNER.latency``),
 measured like the views with a sharp clock edge at the pin. For the routed
-design of run 38 it is:
+design of run 41 it is (the same as for run 38):
 
 ==========  ============  ==============
 Corner      ``clk``       ``ring_clk``
@@ -190,7 +191,7 @@ Chains   Clock         Flops a chain
   next edge.
 - Capture runs with ``scan_en`` low. No pattern set or fault coverage figure
   exists for the block, and the chip's pattern generation supplies them. A
-  shift through every chain has been simulated on the final netlist (run 39).
+  shift through every chain has been simulated on the final netlist (run 42).
 
 Spare cells and metal-only changes
 ----------------------------------
@@ -352,7 +353,7 @@ each run's voltage files.
 Sign-off state and open items
 -----------------------------
 
-The full sign-off run of the routed design, run 39, ended in SIGNOFF PASS,
+The full sign-off run of the routed design, run 42, ended in SIGNOFF PASS,
 and the pending list is empty. The static drop at the workload's power is
 2.02% on VDD, at the power pins of the north strip's slot-table SRAM
 ``u_slots.u_sram_high``, and 2.07% on VSS, at the power pins of the other
@@ -426,19 +427,21 @@ Each Liberty view must read into OpenSTA and meet the specification's port
 budgets at its corner, counted from that corner's mean clock arrival. The
 netlist must read into OpenSTA with the slow SPEF, leaving no connected
 driver without parasitics, and with both modes' SDC, leaving no name
-unresolved. On the views of run 39 (from run 38's database) it passes, and the
+unresolved. On the views of run 42 (from run 41's database) it passes, and the
 flat timing reads +1.1 ps of setup and +19.4 ps of hold at the slow corner,
 where sign-off reads +2.1 ps of setup over all paths and +4.3 ps on the
 ``chn_die_ready[5]`` path; the difference between the two readings was not
 traced. The Liberty views meet every budget at every corner. The worst
 setup is +72.1 ps at ``chn_die_ready[5]`` (slow), and the worst hold
-+41.7 ps at ``in_tag[15]`` (fast). The manifest of the hand-off of run 39
-is kept as an example in ``doc/handoff_manifest_run39.txt``, as
-``scripts/manifest.py`` wrote it (those of releases 1.1 and 1.0, runs 34
-and 29, in ``doc/handoff_manifest_run34.txt`` and
-``doc/handoff_manifest_run29.txt``). Its ``views_commit`` line says that
-the checkout held an uncommitted sign-off record when the views were
-written, the figures that commit 24187a5 then added.
++41.7 ps at ``in_tag[15]`` (fast). The manifest of the hand-off of run 42
+is kept as an example in ``doc/handoff_manifest_run42.txt``, as
+``scripts/manifest.py`` wrote it (those of releases 1.2, 1.1 and 1.0, runs
+39, 34 and 29, in ``doc/handoff_manifest_run39.txt``,
+``doc/handoff_manifest_run34.txt`` and ``doc/handoff_manifest_run29.txt``).
+Its hashes equal run 39's for every file but the GDS and the SPEF files,
+which carry the date they were written. The ``views_commit`` line of run
+39's manifest says that the checkout held an uncommitted sign-off record
+when the views were written, the figures that commit 24187a5 then added.
 
 ``make check-views-cases`` spoils one view at a time (``tests/cases/views_*``)
 and expects that check to fail.

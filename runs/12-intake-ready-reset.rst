@@ -217,7 +217,7 @@ From 61bd823 the eco stage aims setup at +1 ps at SS and hold at 6 ps, 1 ps
 past what sign-off judges, and its hold steps keep setup at SS at +1 ps or
 no worse than it was. Run 38 pulled 61bd823 into the same clone; ``make
 final`` reran only the eco and final stages (245 s and 131 s): 1 setup
-swap, 8 hold swaps (the AND2 gates before the ``in_tag`` pin registers, to
+swap, 7 hold swaps (the AND2 gates before the ``in_tag`` pin registers, to
 RVT), one capture-clock step kept (``clkbuf_leaf_46_clk_regs`` to SLVT);
 setup at SS +1.1 ps, hold at FF +6.2 ps. ``make signoff THREADS=14
 SIGNOFF_FLAGS=--record`` ended ``SIGNOFF PASS lieksa_rrm: 28 passed``

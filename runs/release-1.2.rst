@@ -118,7 +118,7 @@ over 224 ps at SS on its global route from 73 to none; one of them
 (``wire30967``, BUFx16f) lies on the two worst setup paths of that route,
 to the bank 2 and 3 ``wdata[37]`` registers, and cost them 13 ps. The
 detailed route gained that back. The patch stage then found no net with
-loads over 304 ps. The eco stage of run 38 made 1 setup swap, 8 hold swaps
+loads over 304 ps. The eco stage of run 38 made 1 setup swap, 7 hold swaps
 (the AND2 gates before the ``in_tag`` pin registers, LVT to RVT) and kept
 one capture-clock step (``clkbuf_leaf_46_clk_regs`` to SLVT, for
 ``u_intake.pin_tag[7]``); two other clock steps were undone.

@@ -17,7 +17,8 @@ edits.
 Every stage of run 29 came from 8 threads; its sign-off run and own scripts
 ran at 14, and run 30's sign-off at 6. Run 34 likewise: stages at 8
 threads, sign-off and own scripts at 14; run 35's sign-off at 14. Runs 37
-to 39 likewise; run 40's sign-off at 14.
+to 39 likewise; run 40's sign-off at 14. Run 41's stages at 8 threads, run
+42's sign-off and own scripts at 14, and run 43's sign-off at 12.
 
 .. list-table::
    :header-rows: 1
@@ -413,6 +414,36 @@ to 39 likewise; run 40's sign-off at 14.
      - 0 router markers
      - 105,993
      - 38,146
+   * - 41 release 1.3 layout, empty build folder
+     - 0e1e053
+     - final database (``make final``), the same bytes as run 38's
+     - +1.1 (eco stage)
+     - 0
+     - +6.2 (eco stage)
+     - 0
+     - 0 router markers
+     - 105,993
+     - 38,146
+   * - 42 release 1.3 sign-off on run 41's database
+     - 52a6d59
+     - ``make signoff --record``: SIGNOFF PASS, own scripts 11 of 12 (ir-maps: no matplotlib on the machine; passed alone after its install)
+     - +2.1
+     - 0
+     - +6.7
+     - 0
+     - 0 router markers
+     - 105,993
+     - 38,146
+   * - 43 ``signoff run --release`` on run 41's database
+     - 52a6d59
+     - sign-off only, release bars
+     - +2.1
+     - 0
+     - +6.7
+     - 0
+     - 0 router markers
+     - 105,993
+     - 38,146
    * - 19 and 20 rerouting ECO on run 12
      - be7c761
      - eco detailed route, killed (memory) and stopped (every net rerouted)
@@ -442,3 +473,5 @@ decided something:
 - Release 1.1 (runs 34 and 35)
 - Intake ready at the core reset, release 1.2's layout (runs 36 to 39)
 - Release 1.2 (runs 39 and 40)
+- Release 1.3: the interface specification's timing figures, and release
+  1.2's layout made again from an empty build folder (runs 41 to 43)
