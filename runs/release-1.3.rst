@@ -3,7 +3,8 @@ Release 1.3
 
 Release 1.3 is commit 52a6d59 of 2026-12-23. Against release 1.2 it changes
 the interface specification and one comment in the eco stage's script
-(0e1e053). The RTL, bench, constraints, flow settings, sign-off
+(0e1e053), besides the documents and run records of release 1.2 itself
+(17216b9). The RTL, bench, constraints, flow settings, sign-off
 configuration and own scripts are those of release 1.2, and the committed
 sign-off record ``runs/signoff.csv`` is unchanged, because the release's
 sign-off run wrote exactly the same figures.
